@@ -1,0 +1,211 @@
+#!/usr/bin/env python3
+# Roach-PLOC case generator
+
+import argparse
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+import roach_ploc_model as model
+
+RADII = (3, 4, 5)
+FULL = 0xFFFF
+
+# An identical build takes n - 1 passes, so 128 leaves keep it near 10,700 cycles at radius 4
+IDENTICAL_LEAVES = 128
+
+
+def morton(box):
+    code = 0
+    for bit in range(16):
+        for axis in range(3):
+            centre = (box[axis] + box[axis + 3]) >> 1
+            code |= (centre >> bit & 1) << (3 * bit + axis)
+    return code
+
+
+def unique_ids(rng, count):
+    if count <= 1024:
+        return rng.sample(range(1024), count)
+    return [rng.randrange(1024) for _ in range(count)]
+
+
+def beats_of(rng, boxes, ignored=False):
+    ids = unique_ids(rng, len(boxes))
+    return [model.leaf_beat(box, node_id, rng.getrandbits(22) if ignored else 0) for box, node_id in zip(boxes, ids)]
+
+
+def random_box(rng, span, size):
+    low = [rng.randrange(span + 1) for axis in range(3)]
+    high = [min(coord + rng.randrange(size + 1), FULL) for coord in low]
+    return low + high
+
+
+def scene(rng, count, span=FULL, size=2048, ignored=False):
+    boxes = sorted((tuple(random_box(rng, span, size)) for _ in range(count)), key=morton)
+    return beats_of(rng, boxes, ignored)
+
+
+def unit(x):
+    return (x, 0, 0, x + 1, 1, 1)
+
+
+def small_builds(rng):
+    builds = []
+
+    # Repeat the hand-worked builds of the model test
+    builds.append([model.leaf_beat((0, 0, 0, 2, 1, 1), 5), model.leaf_beat((1, 0, 0, 4, 2, 1), 9)])
+    builds.append(beats_of(rng, [unit(0), unit(2), unit(10)]))
+    builds.append(beats_of(rng, [unit(0), unit(2), unit(20), unit(22)]))
+
+    # Tie the distances: evenly spaced cubes, collinear points
+    builds.append(beats_of(rng, [unit(2 * k) for k in range(8)]))
+    builds.append(beats_of(rng, [(100 * k, 7, 7, 100 * k, 7, 7) for k in range(10)]))
+
+    # Place leaves 0 and 5 together, within reach only at radius 5
+    far = [(5000 * k, 5000 * k, 5000 * k, 5000 * k + 1, 5000 * k + 1, 5000 * k + 1) for k in range(1, 5)]
+    builds.append(beats_of(rng, [(0, 0, 0, 1, 1, 1)] + far + [(0, 0, 0, 1, 1, 1)] + far[::-1]))
+
+    # Invert every axis, then random axes
+    inverted = []
+    for _ in range(6):
+        low = [rng.randrange(1000, 2000) for axis in range(3)]
+        high = [rng.randrange(1000) for axis in range(3)]
+        inverted.append(tuple(low + high))
+    builds.append(beats_of(rng, inverted))
+    mixed = []
+    for _ in range(12):
+        box = random_box(rng, 255, 64)
+        for axis in range(3):
+            if rng.random() < 0.5:
+                box[axis], box[axis + 3] = box[axis + 3], box[axis]
+        mixed.append(tuple(box))
+    builds.append(beats_of(rng, mixed))
+
+    # Use only 0 and 65535: full range, corner points, random mixes
+    builds.append(beats_of(rng, [(0, 0, 0, FULL, FULL, FULL)] * 4))
+    corners = [tuple((FULL if corner >> axis & 1 else 0) for axis in range(3)) for corner in range(8)]
+    builds.append(beats_of(rng, [corner + corner for corner in corners]))
+    builds.append(beats_of(rng, [tuple(rng.choice((0, FULL)) for _ in range(6)) for _ in range(6)]))
+
+    # Cover sizes 2 to 16 on a small grid for many ties, half with the ignored bits set
+    for count in range(2, 17):
+        builds.append(scene(rng, count, span=7, size=3, ignored=count % 2 == 0))
+    return builds
+
+
+def sizes_builds(rng):
+    return [scene(rng, 256), scene(rng, 257, size=256), scene(rng, 512)]
+
+
+def identical_builds(rng):
+    box = tuple(random_box(rng, FULL, 2048))
+    point = (300, 400, 500) * 2
+    return [
+        beats_of(rng, [box] * IDENTICAL_LEAVES),
+        beats_of(rng, [point] * 12),
+        beats_of(rng, [(0, 0, 0, FULL, FULL, FULL)] * 9),
+    ]
+
+
+def errors_builds(rng):
+    counts = (1, 513, 4, 1, 2, 1030, 16)
+    return [scene(rng, count) for count in counts]
+
+
+def random_builds(rng):
+    return [scene(rng, rng.randint(2, 512), size=rng.choice((64, 2048, 16384)), ignored=k % 2 == 1) for k in range(8)]
+
+
+def workload_builds(rng):
+    before = [scene(rng, rng.randint(2, 512)) for _ in range(3)]
+    after = [scene(rng, rng.randint(2, 512)) for _ in range(3)]
+    return before + [scene(rng, 512), scene(rng, 2)] + after
+
+
+CASES = {
+    "small": (101, small_builds),
+    "sizes": (202, sizes_builds),
+    "identical": (303, identical_builds),
+    "errors": (404, errors_builds),
+    "random": (505, random_builds),
+    "workload": (606, workload_builds),
+}
+
+
+def header_word(leaves, result):
+    word = leaves
+    word |= result.passes << 16
+    word |= len(result.records) << 32
+    word |= int(result.error == "short") << 48
+    word |= int(result.error == "long") << 49
+    word |= sum(result.pass_lengths) << 64
+    return word
+
+
+def case_text(builds, radius, totals):
+    lines = ["// Generated by tests/cases/generate_cases.py; do not edit."]
+    for number, beats in enumerate(builds):
+        result = model.run_build(beats, radius)
+        leaves = f"{len(beats)} leaves" if len(beats) > 1 else "1 leaf"
+        passes = f"{result.passes} passes" if result.passes > 1 else "1 pass"
+        lines.append(f"// build {number}: {leaves}, {result.error + ' build' if result.error else passes}")
+        lines.extend(f"{word:032x}" for word in [header_word(len(beats), result)] + beats + result.records)
+
+        # Add up the summary figures
+        totals["builds"] += 1
+        totals["leaves"] += len(beats)
+        totals["passes"] += result.passes
+        totals["pass_clusters"] += sum(result.pass_lengths)
+        totals["records"] += len(result.records)
+    lines.append("// end of builds")
+    lines.append(f"{0:032x}")
+    totals["words"] = sum(1 for line in lines if not line.startswith("//"))
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the bench case files from the reference model.")
+    parser.add_argument("--output", default=os.path.join(ROOT, "tests", "cases"), help="folder that holds r3, r4 and r5")
+    parser.add_argument("--check", action="store_true", help="compare with the files present instead of writing")
+    arguments = parser.parse_args()
+
+    # Draw the leaves once so that every radius sees the same stream
+    builds = {name: function(random.Random(seed)) for name, (seed, function) in CASES.items()}
+
+    print(f"{'radius':>6} {'case':<10} {'builds':>6} {'leaves':>7} {'passes':>6} {'clusters':>8} {'records':>7} {'words':>6} {'pass cycles':>11}")
+    mismatches = []
+    for radius in RADII:
+        folder = os.path.join(arguments.output, f"r{radius}")
+        os.makedirs(folder, exist_ok=True)
+        for name, case in builds.items():
+            totals = dict.fromkeys(("builds", "leaves", "passes", "pass_clusters", "records"), 0)
+            text = case_text(case, radius, totals)
+            path = os.path.join(folder, f"{name}.mem")
+
+            # Compare or write the file
+            if arguments.check:
+                present = open(path).read() if os.path.exists(path) else None
+                if present != text:
+                    mismatches.append(path)
+            else:
+                with open(path, "w") as handle:
+                    handle.write(text)
+
+            cycles = totals["pass_clusters"] + totals["passes"] * (2 * radius + 11)
+            print(f"{radius:>6} {name:<10} {totals['builds']:>6} {totals['leaves']:>7} {totals['passes']:>6} "
+                  f"{totals['pass_clusters']:>8} {totals['records']:>7} {totals['words']:>6} {cycles:>11}", flush=True)
+
+    if mismatches:
+        for path in mismatches:
+            print(f"differs from the generator: {path}")
+        print("CASES FAIL")
+        return 1
+    print("CASES CHECKED" if arguments.check else "CASES WRITTEN")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
