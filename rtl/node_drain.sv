@@ -34,6 +34,8 @@ module node_drain
   localparam int QUEUE_DEPTH = RECORDS - 1;
 
   logic [2:0] committed;
+  (* keep *) logic issue_when_ready;
+  (* keep *) logic issue_when_stalled;
   logic output_free;
   logic delivered;
   logic queue_empty;
@@ -51,7 +53,10 @@ module node_drain
 
   // Read while stored plus outstanding records are fewer than four. The beat delivered in
   // this cycle already counts as gone, or the four-deep loop would run at four fifths of the rate.
-  assign request_read = (reading | start) & ((committed < 3'(RECORDS)) | delivered);
+  // Both outcomes are kept as nets so that the late node_tready only selects between them.
+  assign issue_when_stalled = (reading | start) & (committed < 3'(RECORDS));
+  assign issue_when_ready = (reading | start) & ((committed < 3'(RECORDS)) | node_tvalid);
+  assign request_read = node_tready ? issue_when_ready : issue_when_stalled;
   assign request_last = request_index == last_index;
 
   always_ff @(posedge clk) begin
@@ -129,7 +134,14 @@ module node_drain
     end
   end
 
-  assign root_delivered = delivered & node_tlast;
+  // Flag the root beat a cycle late to keep node_tready off the build counter
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      root_delivered <= 1'b0;
+    end else begin
+      root_delivered <= delivered & node_tlast;
+    end
+  end
   assign draining = reading | (committed != '0);
   assign clock_enable = start | reading | read_valid;
 
