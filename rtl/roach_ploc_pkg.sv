@@ -3,7 +3,7 @@
 package roach_ploc_pkg;
 
   // Window and build sizes
-  localparam int WINDOW_RADIUS = 4;
+  localparam int WINDOW_RADIUS = 5;
   localparam int MAX_LEAVES = 512;
   localparam int POSITION_WIDTH = 9;
   localparam int COUNT_WIDTH = 10;

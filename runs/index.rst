@@ -1,0 +1,30 @@
+====
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something. WNS, TNS and hold are the worst
+setup slack, total negative setup slack and worst hold slack at SS in the ``func`` mode unless the record says
+otherwise. Overflow is the global router's, DRC the detailed router's violation count, and area the standard-cell
+area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`001_first_synthesis`
+     - 7a9b165
+     - synthesis, R = 4
+     - -62
+     - n/a
+     - +2.5
+     - n/a
+     - n/a
+     - 5,220
