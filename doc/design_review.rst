@@ -1,0 +1,179 @@
+=============
+Design review
+=============
+
+Each row is a fault in the plan, with the concrete case that shows it. Rows 1 to 12 come from the review of the plan
+against the requirements before design work began, and rows 13 to 16 from a second reading of it. Rows 17 and 18 are
+faults in the plan that showed while the RTL was written and first synthesized. The design plan and the interface
+specification carry every fix, and the last two columns name the run or check that covers it and what has been run.
+
+The bench runs are named by their plusargs. All eleven pass on the RTL at R = 5, and the SRAM model test passes. The
+four-state reset simulation and the scan shift simulation are planned and not yet in the repository. Floorplan,
+timing, crossing and static drop checks are planned until their runs land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 24 23 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - At power-on the drain, loader and window clock gates are closed, so their synchronous-reset flops see no edge
+       during reset. ``node_tvalid`` or ``leaf_tready`` can come up at 1 (X in Icarus), and a ring reset without a
+       shift or capture clears neither the ring register nor ``start``.
+     - high
+     - Every clock gate's enable includes its domain's synchronized reset. The loader's, drain's and ring's valid,
+       handshake and port flops stay on the free-running clock.
+     - Four-state reset simulation (no control output unknown after reset), and ``+test=ring_reset`` with a ring
+       reset alone while idle (ring outputs low, ``start`` cleared)
+     - Bench run passes. Four-state simulation planned.
+   * - 2
+     - Back-to-back 2-leaf builds flip a status toggle twice within 4.4 ns, so the ring side at 10 ns misses the
+       second flip and shows drain for good. A copy taken while the core updates the build count reads 0x0FF to
+       0x100 as 0x1FF.
+     - high
+     - Status crosses by a four-phase request and acknowledge that the ring side starts. The held word is loaded on
+       the request and stays stable until the next one.
+     - ``+test=back_to_back`` (300 back-to-back 2-leaf builds with the count read while they run, then ``start``
+       cleared, reading idle and the exact count), and the crossings check with the held word listed as qualified
+     - Bench run passes. Crossings check planned.
+   * - 3
+     - A core reset mid-pass leaves the core's status toggle at 0, so the ring side never learns of the reset. A ring
+       reset after an odd number of ``clear_errors`` toggles clears the core's errors by itself.
+     - high
+     - The sticky errors live on the ring side, so ``clear_errors`` never crosses. Events wait in the core until a
+       status word takes them, and every core-reset event sets the ``core_reset`` bit (row 14).
+     - ``+test=core_reset`` (a reset mid-pass, then a ring read shows ``core_reset``), and ``+test=ring_reset`` (a
+       ring reset mid-build, then the status refreshes and the cleared error stays cleared)
+     - Passes.
+   * - 4
+     - A 300-leaf build is reset after leaf 99. The sort unit, not being reset, sends leaves 100 to 299 with TLAST,
+       and the block emits a complete-looking tree of 200 leaves.
+     - high
+     - The core reset is the cluster's core-domain reset and also resets the sort unit and the BVH writer, so both
+       streams restart at a build boundary. A beat accepted on the reset edge belongs to the abandoned build.
+     - ``+test=core_reset`` (a reset alone mid-load, mid-pass and mid-drain, and a leaf offered from inside the
+       reset, so in the first cycle after it ends)
+     - Passes.
+   * - 5
+     - ``core_rst_n`` falls 100 ps before an edge. An asynchronously asserted reset reaches the loader at that edge
+       and ``leaf_tready`` only at the next, so a beat is accepted into a loader that is already in reset.
+     - medium
+     - Each reset enters its domain through two plain flops on both edges, so every flop enters and leaves reset on
+       the same timed edge.
+     - Sign-off timing of the reset nets as synchronous paths, and ``+test=core_reset`` checking that no beat is
+       accepted after the reset edge
+     - Bench run passes. Sign-off timing planned.
+   * - 6
+     - The first regions did not fit. Islands of 48.44 um sat in 48 um slots, a 1.1 um sliver of rows was left
+       between list B and the node island, and 15 um channels left 11 um rows after the macro halos, which get no
+       taps.
+     - high
+     - Channels of 18 um and islands of 51.44 um, the list B and node islands abutted on their pinless sides, and
+       the regions written as formulas of the core width.
+     - Floorplan check in CI, and ``signoff run --early`` with its tap rule on the placed database
+     - Planned.
+   * - 7
+     - The outline used the SRAMs' Liberty area (8,256 um\ :sup:`2`) instead of their footprints
+       (8,427 um\ :sup:`2`) and came out at 53.6%. The radius rule selects R = 5, while the floorplan and the
+       latency table were drawn for R = 4 only.
+     - medium
+     - The footprints are used, the outline is derived at RTL freeze from the scan-inserted netlist, and the latency
+       is given for R = 3, 4 and 5. The radius was set to 5 from the first synthesis.
+     - Synthesis run 001 (the counts at R = 3, 4 and 5 and the radius chosen), the outline at RTL freeze, and the
+       utilization in the floorplan check
+     - Synthesis run 001 done. Outline and floorplan check planned.
+   * - 8
+     - A 2-leaf build right after a 512-leaf build waits about 510 cycles behind the older drain, and its passes
+       would write ``u_node_low`` while the drain reads it. The per-build bound of 31 cycles (R = 4) fails.
+     - medium
+     - Passes start only after the previous drain has issued its last read, and build time counts from the later
+       of the TLAST beat and the previous build's last node beat.
+     - ``+test=workload`` with a 2-leaf build after a 512-leaf build, which checks the bound itself, and the
+       sign-off goal ``pass_bound_excess_cycles``
+     - Bench run passes. Sign-off goal check not yet run.
+   * - 9
+     - The drain's read loop is four beats deep. With a two-entry skid buffer, ``node_tready`` low for three cycles
+       loses record 7 while records 5 and 6 fill the output register and the skid.
+     - high
+     - Four records of storage, counting the output register, and a read issued only while the records read and
+       not yet delivered are fewer than four.
+     - ``+test=random +seed=1`` and ``+test=random +seed=2`` (stalls of 1 to 4 and of 5 to 40 cycles mid-drain,
+       every record checked once and in order)
+     - Passes.
+   * - 10
+     - The arriving cluster's minimum over its R predecessors, up to three 34-bit compare-selects at R = 5, was put
+       into the single slot-update cycle.
+     - medium
+     - A stage of its own, with the predecessor candidates delayed to match, giving L = 2R + 11.
+     - Sign-off setup timing at SS, and every bench run failing a build over its pass bound
+     - Bench runs pass. Sign-off timing planned.
+   * - 11
+     - The SRAM inputs need 55 ps of hold at FF against about 36 ps of flop clock-to-output, which costs about 1,500
+       hold buffers in the channels.
+     - medium
+     - The clock tree places the SRAM clock pins about 30 ps ahead of the bank registers.
+     - Sign-off hold timing at FF, and the hold-buffer count in the clock-tree run record
+     - Planned.
+   * - 12
+     - The kit's behavioural SRAM model ORs each write into the old word, so a bank written twice holds corrupt data
+       in the project's own simulations.
+     - low
+     - The project's own simulations use an SRAM model whose writes replace the word.
+     - The SRAM model test with a word written twice, every bench run using that model, and the four-state and
+       scan shift simulations running with it
+     - SRAM model test and bench runs pass. Four-state and scan shift simulations planned.
+   * - 13
+     - What a short or long build does to the streams is undefined. A 513-leaf build arrives with TLAST, and a
+       1-leaf build has no record, so no beat can carry ``node_tlast``.
+     - high
+     - A build of 1 or more than 512 leaves is consumed through its TLAST beat, runs no pass, sends no node beat and
+       sets its error. The next beat starts a new build.
+     - ``+test=errors`` (builds of 1, 513 and 1,030 leaves among good builds)
+     - Passes.
+   * - 14
+     - The abandoned-build flag was decided from a stale status copy and could be wrong both ways. A 2-leaf build
+       loaded and reset between two status handshakes, about 60 ns apart, never shows as in progress, and a reset
+       just after a build completed, before the copy caught up, marks that build abandoned.
+     - medium
+     - A sticky ``core_reset`` bit set by every core-reset event. Any build not fully delivered before the reset is
+       lost.
+     - ``+test=core_reset`` (``core_reset`` read after each reset)
+     - Passes.
+   * - 15
+     - A core reset during the status handshake could corrupt the word being copied or lose the reset event.
+     - medium
+     - The held word is left out of the core reset. After a core reset the acknowledge is held low and nothing is
+       loaded for 48 core cycles.
+     - The crossings check. ``+test=core_reset`` passes, but none of its resets is aimed at a handshake.
+     - No aimed run. Crossings check planned.
+   * - 16
+     - ``clear_errors`` could erase an error that was never read, one arriving between capture and update, and
+       whether it acted once or as a level was open.
+     - medium
+     - ``clear_errors`` acts once, on an update, and clears only the error bits that the last capture loaded as 1.
+       An event in the same cycle wins.
+     - ``+test=errors`` (a long-build error arriving between the capture and the update survives the clear). No
+       run aims at an event in the same cycle as the update.
+     - Bench run passes. Same-cycle case not aimed at.
+   * - 17
+     - The drain counted a record as held until the edge that delivers it. Its four records then limit the
+       four-cycle read loop to four records in five cycles, so a 512-leaf build drains in about 640 cycles instead
+       of 511.
+     - medium
+     - A record delivered in the same cycle counts as gone, so a read can be issued with four records held when one
+       of them leaves.
+     - No run measures the node stream's rate yet, because ``build_cycles`` stops at each build's first node beat.
+     - Not covered.
+   * - 18
+     - ``node_tready`` arrives 445 ps into the cycle and fed the build counter and the drain's read index through
+       their increments, failing setup by 62 ps at SS without wires.
+     - medium
+     - The drain computes its read decision for both values of ``node_tready``, which only selects between them,
+       and the root beat is flagged a cycle later for the build counter.
+     - Synthesis run 001 (worst setup slack +5.3 ps without wires), and sign-off setup timing at SS
+     - Synthesis run 001 done. Sign-off timing planned.

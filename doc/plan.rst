@@ -1,0 +1,667 @@
+======================
+Roach-PLOC design plan
+======================
+
+Roach-PLOC is the clustering engine of the GPU's BVH builder. It receives one build's leaves in Morton order from
+the sort unit over a 128-bit AXI4-Stream, builds the hierarchy above them by locally ordered clustering (PLOC), and
+sends the internal node records to the BVH writer over a second 128-bit AXI4-Stream. Start, status and pass counts
+are reached through a daisy-chained register ring on its own clock. The ports and everything seen at them are
+specified in the Roach-PLOC interface specification.
+
+The block is one flat hard macro named ``roach_ploc`` on ASAP7, with six ``fakeram_256x128`` SRAMs. It is closed at
+889 ps (1.125 GHz) at SS (0.63 V, 100 C) with 5% OCV, and hold is also met at FF. The GPU carries twelve copies, one
+for each ray-tracing cluster, so every microwatt of leakage you leave in is paid twelve times.
+
+The algorithm and the sweep pipeline follow Acceleration Data Structure Hardware (and Software), Viitanen, SIGGRAPH
+2019, section Hardware tree builders: PLOCTree, in its parts on the PLOC algorithm and the PLOC sweep pipeline. The
+window radius R is the package parameter ``WINDOW_RADIUS``. It may be 3, 4 or 5, and the RTL works at each of them
+with no other edit. It is set to 5, the radius whose first synthesis came nearest the specification's size estimate
+(section Sizes and margins).
+
+Algorithm
+=========
+
+The block's output is bit-exact against the reference model, which takes R as an argument because the tree depends
+on it.
+
+Clusters and distance
+---------------------
+
+A cluster is a box of six 16-bit unsigned grid coordinates, a 10-bit id and a leaf flag. Every leaf enters with its
+flag set. For clusters a and b the merged box takes ``lo = min(a.lo, b.lo)`` and ``hi = max(a.hi, b.hi)`` on each
+axis. The extent on an axis is ``hi - lo`` when ``hi >= lo``, and 0 otherwise. A negative extent can only come from
+two boxes that are both inverted on that axis. The distance is ``ex*ey + ey*ez + ez*ex`` of the merged box, an exact
+34-bit unsigned integer, since its largest value (3 x 65,535 squared) is below 2\ :sup:`34`.
+
+A pass
+------
+
+A pass reads a list of n clusters (n at least 2) in position order and writes the next list.
+
+1. The neighbour of position i is the position j with ``i-R <= j <= i+R``, ``0 <= j < n`` and j not equal to i,
+   that has the smallest distance to i. On equal distances the lowest j is taken.
+2. Positions i and j, i < j, form a pair when each is the other's neighbour.
+3. The next list is written in position order. A pair is written once, at the place of its lower member, as a new
+   cluster with the merged box, leaf flag 0 and the index of its node record as id. The upper member is dropped.
+   Every other cluster is copied unchanged.
+4. Each pair writes node record k with the merged box, the lower member as left child and the upper member as right
+   child, each given by its id and leaf flag.
+
+Records are numbered from 0 within a build, first by pass and then by the position of the lower member in that pass.
+Leaves and records share the 10-bit id field, and the leaf flag tells them apart.
+
+Termination and the worst case
+------------------------------
+
+Passes repeat until the list holds one cluster. Every pass merges at least once, because the pair with the smallest
+distance in the list, lowest positions first on ties, is always mutual. A build of n leaves therefore takes at most
+n-1 passes and writes exactly n-1 records, and the last record (index n-2) is the root. The pass counter is 9 bits
+wide, and nothing times out.
+
+Identical boxes are the worst case. All distances are then equal, so position 0 chooses 1, position 1 chooses 0, and
+every later position chooses a lower position that has chosen another. Each pass merges only positions 0 and 1, and
+a build of n leaves takes n-1 passes. With the pass time given below, such a build spends
+``n(n+1)/2 - 1 + (n-1)(2R+11)`` cycles in its passes. For 512 leaves at R = 5 that is 142,058 cycles, or about
+126 us.
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Unit
+     - Module
+     - Function
+   * - Leaf loader
+     - ``leaf_loader``
+     - Accepts leaf beats, checks the build length and writes list A
+   * - Build controller
+     - ``build_controller``
+     - Sequences load, passes and drain, selects the lists, issues read addresses and counts passes
+   * - Distance array
+     - ``distance_array``, ``distance_unit``
+     - R units, each scoring the arriving cluster against one predecessor
+   * - Running minimum
+     - ``running_minimum``
+     - 2R+1 window slots, each holding a cluster, its best distance and its neighbour's offset
+   * - Pair detector
+     - ``pair_detector``
+     - Finds mutual neighbours once a slot's neighbour and its partner's are final
+   * - Compactor
+     - ``compactor``
+     - Writes survivors and merged clusters to the other list and node records to the node banks
+   * - Node drain
+     - ``node_drain``
+     - Reads node records in index order onto the node stream
+   * - Ring register
+     - ``ring_register``
+     - Ring stage, control register, status copy and sticky errors on ``ring_clk``
+   * - Bank ports
+     - ``bank_port`` (three)
+     - The channel registers of one SRAM island, from the request to the bank pins and back to the read register
+   * - Wrappers
+     - ``sram_bank``, ``clock_gate``, ``synchronizer``, ``reset_synchronizer``
+     - The SRAM, clock-gate and synchronizer cells
+
+A pass reads one position per cycle and never stalls, because it reads one list and writes the other, and the node
+banks serve only the compactor while passes run. The window shifts every cycle whether its new entry is valid or not,
+so there are no bubbles within a pass and the pipeline empties by the same shifting after the last read.
+
+Latency
+-------
+
+The list-to-list latency L runs from the edge at which a list bank samples the read address of position p (edge 0)
+to the edge at which the other list samples the record written for it. The table gives the edge at which each
+register takes position p.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 12 12 12
+
+   * - Edge
+     - Register
+     - R = 3
+     - R = 4
+     - R = 5
+   * - 0
+     - Source list bank samples the read address
+     - 0
+     - 0
+     - 0
+   * - 1
+     - Read register in ``bank_port``
+     - 1
+     - 1
+     - 1
+   * - 2
+     - Merged boxes with the R predecessors, and their extents
+     - 2
+     - 2
+     - 2
+   * - 3, 4
+     - Products, two balanced stages
+     - 3, 4
+     - 3, 4
+     - 3, 4
+   * - 5
+     - Sum of products, distances valid
+     - 5
+     - 5
+     - 5
+   * - 6
+     - Running minimum stage M: the arriving cluster's minimum over its predecessors
+     - 6
+     - 6
+     - 6
+   * - 7
+     - Running minimum stage U: position p enters slot 0
+     - 7
+     - 7
+     - 7
+   * - 7+2R
+     - Position p reaches slot 2R, and the neighbours of p to p+R are final
+     - 13
+     - 15
+     - 17
+   * - 8+2R
+     - Pair decision
+     - 14
+     - 16
+     - 18
+   * - 9+2R
+     - Compactor output: merged box, list and node write requests
+     - 15
+     - 17
+     - 19
+   * - 10+2R
+     - Write register in ``bank_port``
+     - 16
+     - 18
+     - 20
+   * - 11+2R
+     - Destination bank samples the write (L)
+     - 17
+     - 19
+     - 21
+   * -
+     - Specification bound on L, 2R+13
+     - 19
+     - 21
+     - 23
+
+So L = 2R+11. The controller starts the next pass when the compactor flags the record of the last position, and the
+next pass's first read address is sampled on the edge after the last write. A pass over n clusters therefore takes
+``n + 2R + 11`` cycles from its first read to the next pass's first read, against the specification's bound of
+``n + 2R + 13`` (n + 23 at R = 5).
+
+Each slot's minimum update is a single 34-bit compare and select back into the slot register. A later candidate
+replaces the held one only when it is strictly smaller, because candidates reach a slot in increasing position order.
+The arriving cluster's own minimum over its R predecessors has a stage of its own (M). It compares every pair of
+candidates at once (ten comparisons at R = 5) and selects the one that no other beats. On equal distances the
+farther predecessor wins, which is the lower position. A predecessor that does not exist, at the start of a list, is
+given the distance 2\ :sup:`34` - 1, which is above every real distance. The candidates for the predecessor slots
+are delayed through the same stage. The pair detector keeps a mask of the last R positions so that it knows when
+slot 2R holds an upper member that has already been merged.
+
+The SRAM gives valid read data only in the cycle after a read with ``ce_in`` high, so every read is captured in a
+register on the next edge. The node drain's loop from read request to port register is four cycles deep (the request
+register in ``bank_port``, the SRAM, the read register and the output register). The drain holds four records,
+counting the output register, in a queue of three behind it. It issues a read only while the records read and not
+yet delivered are fewer than four, and a record delivered in the same cycle already counts as gone. Without that
+credit the loop would send four records in five cycles. With it the node stream carries one record per cycle while
+``node_tready`` is high.
+
+``node_tready`` arrives 445 ps into the cycle, so it is kept off the drain's deeper logic. The read decision is
+computed for both of its values, and the input only selects between the two. The root beat's acceptance is flagged in
+a register, and the build count increments on the following edge. The run record of synthesis run 001 (First
+synthesis and window radius) gives the paths that led to both measures.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Instances
+     - Contents
+     - Low bank, high bank
+   * - ``u_list_a_low``, ``u_list_a_high``
+     - List A
+     - Positions 0 to 255, 256 to 511
+   * - ``u_list_b_low``, ``u_list_b_high``
+     - List B
+     - Positions 0 to 255, 256 to 511
+   * - ``u_node_low``, ``u_node_high``
+     - Node records
+     - Records 0 to 255, 256 to 510
+
+Position or record p is held in the low bank when p is below 256, at address ``p mod 256``. Each bank is enabled only
+in a cycle that accesses it. The loader writes list A. Odd passes read A and write B, and even passes read B and
+write A.
+
+A list word holds a cluster in bits [106:0], in the layout of the leaf beat with the leaf flag at bit 106, and zeros
+in bits [127:107]. A node word is the node beat. Both layouts are tabled in the interface specification, section
+Stream words.
+
+Each island has one ``bank_port``, placed in its channel. Its ``WIDTH`` parameter is the word it carries, 107 bits
+for the two list islands and 128 for the node island. A request (read or write, position, word and a last flag) is
+registered onto the bank pins, with bit 8 of the position selecting the bank enable and bits [7:0] the address. Write
+data is padded with zeros to 128 bits. On the edge after the bank samples a read, the read register takes the enabled
+bank's word with a valid bit and the request's last flag. The flag marks the last position of a pass for the window,
+and the root record for the node stream. The enables and the valid and last bits have a reset, and the address and
+data registers have none.
+
+The kit's behavioural model of the SRAM ORs each write into the old word. The bench and the project's own simulations
+therefore use a model of ``fakeram_256x128`` whose writes replace the word.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Clock
+     - Period
+     - Sinks
+   * - ``core_clk``
+     - 889 ps (func), 10 ns (shift)
+     - Every register outside the ring logic, and all six SRAMs
+   * - ``ring_clk``
+     - 10 ns in both modes
+     - Ring stage, ring register, control register, status copy and the ring side of the crossings
+
+The two clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty 8 ps on both.
+
+Resets
+------
+
+Each reset input enters its domain through ``reset_synchronizer``, two plain flops whose first stage takes the raw
+active-low input on its data pin. Assertion and release are therefore both synchronized, the output is an active-high
+synchronous reset, and every flop of the domain enters and leaves reset on the same timed edge. Functional flops use
+synchronous reset, because ASAP7's scan flops have no asynchronous reset. Valid, state, counter, handshake and port
+flops have a reset. Pipeline data and word registers have none, and neither have the synchronizers and the held
+status word. Because the ``start`` synchronizer has no reset, the ring reset must clear ``start`` before the core
+leaves reset at power-on. The interface specification, section Resets, gives the order.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - ``core_rst_n``
+     - pin
+     - core
+     - reset synchronizer
+   * - ``ring_rst_n``
+     - pin
+     - ring
+     - reset synchronizer
+   * - ``start``
+     - ring
+     - core
+     - two-flop synchronizer, level
+   * - Status request
+     - ring
+     - core
+     - two-flop synchronizer
+   * - Status acknowledge
+     - core
+     - ring
+     - two-flop synchronizer
+   * - Held status word
+     - core
+     - ring
+     - qualified by the synchronized acknowledge
+
+``start`` is a level and crosses through its synchronizer alone. Status crosses by a four-phase request and
+acknowledge that the ring side starts whenever it is idle. The core loads the held status word when it sees the
+request and then raises the acknowledge. The ring side copies the word when it sees the acknowledge, and then drops
+the request. The word is stable from its load until the next request, so the copy never meets a changing word. The
+sticky error bits live on the ring side, so ``clear_errors`` never crosses, and error and core-reset events wait on
+the core side until a status word takes them.
+
+The held word is 40 bits wide. The ring side copies its state, leaves, passes and build count, and ORs its three event
+bits into the sticky errors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Held word bits
+     - Field
+   * - [1:0]
+     - Core state (0 idle, 1 load, 2 pass, 3 drain)
+   * - [2]
+     - Short-build event
+   * - [3]
+     - Long-build event
+   * - [4]
+     - Core-reset event
+   * - [14:5]
+     - Leaves of the last build whose passes have finished
+   * - [23:15]
+     - Passes of that build
+   * - [39:24]
+     - Build count
+
+An event bit is the event's pending flag ORed with an event raised in the same cycle, so the word that is loaded in
+that cycle carries it. Every load clears the pending flags. The core-reset flag is set throughout a core reset,
+power-on included.
+
+The held word is left out of the core reset, and after a core reset ends the core keeps the acknowledge low and loads
+nothing for 48 core cycles. An acknowledge cut short by the reset may have reached the ring side's synchronizer, and
+the ring side can take up to three ring cycles, plus one of phase, to copy on it (40 ns). The hold-off of 48 x 889 ps
+= 42.7 ns covers that, so a new word is never loaded while an old acknowledge is still being used.
+
+Clock gates
+-----------
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``clock_gate``, with their test enable on ``scan_enable``. Every
+enable includes its domain's synchronized reset, so gated flops receive edges during reset. In the loader, the drain
+and the ring register, only data flops are gated, and the valid, handshake, counter and port flops stay on the
+free-running clock. Bits [41:1] of the ring register are gated, and bit 0, which drives ``ring_out_data``, is not. The
+pass pipeline from the distance array to the compactor is gated with its valid bits. Its gates stay open until the
+edge after the compactor flags the end of the final pass, so every valid bit is 0 when they close.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Gate
+     - Enabled
+   * - Distance array and window
+     - While a pass runs or its pipeline empties, and during core reset
+   * - Loader
+     - While a leaf beat is accepted, and during core reset
+   * - Compactor
+     - While a pass runs or its pipeline empties, and during core reset
+   * - Drain
+     - While the drain starts or issues reads, or a record returns from the node banks, and during core reset
+   * - Ring register
+     - While the ring stage holds a shift or capture, and during ring reset
+
+Modes
+-----
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_enable`` is 1 and both clocks run at 10 ns. In ``func``,
+``scan_enable`` is 0.
+
+Scan
+====
+
+Scan replaces every flop with an ASAP7 scan flop after the floorplan, and the flow stitches the chains after global
+placement. In the RTL ``scan_out`` is tied low and ``scan_in`` is unread. The package sets ``SCAN_CHAINS`` to 10.
+Chains 0 to 8 hold the ``core_clk`` flops and chain 9 holds the ``ring_clk`` flops, so no chain mixes clocks. Each
+chain holds at most 1,000 flops and is ordered by placement. No chain ends on a synchronizer's first stage, because
+that flop's output would then also drive ``scan_out``, and a first stage must feed only its second stage. The SRAMs
+are not on any chain.
+
+Synthesis run 001 gives 6,000 flops at R = 5. The ring domain holds about 95 of them, so about 5,900 core flops give
+chains of about 660 flops. A full load of the longest chain then takes about 660 cycles, or 6.6 us at 100 MHz.
+
+Floorplan
+=========
+
+Data flows from west to east. Leaves enter on the west edge, and node records leave on the east edge. The SRAMs form
+three islands in that order: list A, list B and the node banks. Each island is a pair of bank columns whose pins face
+a shared channel, and the channel holds that island's ``bank_port`` registers. The channel is 18 um wide, which leaves
+14 um of rows after the 2 um macro halo on each side, the shortest row beside a macro that still receives a tap. An
+island is therefore 2 x 16.72 + 18 = 51.44 um wide.
+
+Columns use R0, MX, MY or R180 only, so the SRAMs' M4 supply stripes stay horizontal under the M5 straps, and the
+west column of an island is mirrored so that its pins face the channel. Each column sits flush with the core's north
+or south edge. The list B and node islands abut on their pinless sides, so no sliver of rows is left between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Region (x from the core's west edge, W the core width)
+     - Contents
+   * - 0 to 51.44 um
+     - List A island, with the leaf pins and the loader registers beside it on the west edge
+   * - 51.44 um to W - 102.88 um
+     - Distance array, window, pair detector and compactor, placed around the keep-out
+   * - W - 102.88 um to W - 51.44 um
+     - List B island
+   * - W - 51.44 um to W
+     - Node island, with the drain and the node pins on the east edge
+
+The keep-out is a 24 x 24 um square for the cluster's process and thermal monitor, centred at half the core height
+and at 0.4 W from the west edge. It is a hard placement blockage with routing blockages on M1 to M5, the power grid
+included, and the buses of the window cross it on M6 and M7. At the width derived below from synthesis run 001
+(W = 238.4 um) it spans x 83.3 to 107.3 um, inside a central region 84.0 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Edge
+     - Pins
+     - Layers
+   * - West
+     - ``leaf_*``
+     - M6 where a macro column stands behind the edge, M4 or M6 elsewhere
+   * - East
+     - ``node_*``
+     - M6 where a macro column stands behind the edge, M4 or M6 elsewhere
+   * - North
+     - ``ring_*``, above the controller
+     - M5 and M7
+   * - South
+     - ``core_clk``, ``core_rst_n``, ``scan_*``, in the middle of the edge
+     - M5 and M7
+
+East and west pins avoid M1 to M4 behind a column, because the macros block those layers. The floorplan script finds
+macros and pins by query, and the first trial placement confirms these regions or moves them.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Layer
+     - Direction
+     - Use
+   * - M1, M2
+     - horizontal
+     - Followpin rails on every row
+   * - M5
+     - vertical
+     - Straps over the rows and over the SRAMs' M4 supply stripes
+   * - M6, M7
+     - horizontal, vertical
+     - Straps, continuous over the keep-out
+   * - M8, M9
+     - mesh
+     - Block supply, with the supply pins on M9
+
+Signals use M1 to M7 only. The rails and M5 straps stop at the keep-out. The strap pitches are set in the power grid
+script and checked by the static drop analysis.
+
+Sizes and margins
+=================
+
+Cell count and window radius
+----------------------------
+
+The specification estimates the block at about 50,000 cells. The radius moves the size most, so it was set after the
+first synthesis, to the value from 3 to 5 whose count came nearest that estimate. Nothing is added to reach a size.
+The counts below are standard cells of the mapped netlist before scan insertion, from synthesis run 001.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - R
+     - Cells
+     - Flops
+     - Standard-cell area
+   * - 3
+     - 34,586
+     - not recorded
+     - 4,270 um\ :sup:`2`
+   * - 4
+     - 42,610
+     - 5,355
+     - 5,220 um\ :sup:`2`
+   * - 5
+     - 50,852
+     - 6,000
+     - 6,175 um\ :sup:`2`
+
+R = 5 comes nearest, at 852 cells over the estimate, so ``WINDOW_RADIUS`` is 5. One radius step adds about 8,100
+cells. The planning estimate of 26,000 cells at R = 4 was low by a factor of
+1.6, mostly in the distance array, and the planned size in these documents is now the measured one. Hold repair,
+taps and the clock tree come on top.
+
+Outline
+-------
+
+The core area is the standard-cell area after scan insertion plus the SRAM footprints, divided by the 53%
+utilization. The outline is a 2:1 rectangle with its long side east-west. It is fixed at RTL freeze from the
+scan-inserted netlist and the LEF footprints, so the figures below, from synthesis run 001 at R = 5, show the
+derivation and are not yet the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - R = 5, synthesis run 001
+   * - Standard-cell area before scan
+     - 6,175 um\ :sup:`2`
+   * - Scan flops, 6,000 x (1.35 - 1.08) x 0.27 um
+     - 437 um\ :sup:`2`
+   * - SRAM footprints, 6 x 16.72 x 84 um
+     - 8,427 um\ :sup:`2`
+   * - Core area, (6,612 + 8,427) / 0.53
+     - 28,376 um\ :sup:`2`
+   * - Core width W x height
+     - 238.4 x 119.1 um
+   * - Central region width, W - 154.32 um
+     - 84.0 um
+
+Each flop is counted at the area of its scan twin (``SDFHx1`` in place of ``DFFHQNx1``), because scan replacement
+follows the floorplan. The SRAMs' Liberty area (8,256 um\ :sup:`2`) is not used, because the footprint is what
+occupies the core. The floorplan script computes the same figures from the netlist it reads, rounding the height to
+whole rows.
+
+Hold at the SRAM inputs
+-----------------------
+
+The SRAM's single Liberty view asks 50 ps of hold on every input, 55 ps with the 10% derate for a typical-only view,
+and 63 ps with the 8 ps hold uncertainty. A bank register's clock-to-output at FF is about 36 ps. With aligned clocks,
+each of the 138 inputs of a bank would be 27 ps short, which costs about 1,500 hold buffers in the channels. The clock
+tree instead places the SRAM clock pins about 30 ps ahead of the bank registers, which leaves 36 + 30 - 63 = 3 ps
+before any wire delay. The same advance brings the read data 30 ps earlier to the read register, and it takes 30 ps
+from the short write path across the channel. These figures rest on the abstract SRAM model and are estimates.
+
+Static drop
+-----------
+
+The static drop limit is 3% of the supply on each rail, with each SRAM counted at 5 mW at full rate (30 mW in all).
+The analysis runs at the typical corner, where 3% of 0.7 V is 21 mV. With the standard cells estimated at about
+20 mW, the block draws about 70 mA, so the grid may present about 0.3 ohm of effective resistance per rail from the
+M9 pins. The SRAM current enters at the islands, which is why M5 straps run over the SRAM stripes. The 3% is the
+block's own share, measured from its M9 pins, because the drop of the GPU's grid above them adds to it and is
+budgeted at that level.
+
+Leakage
+=======
+
+Timing is closed first, with whatever threshold voltages the critical paths need. Cells with slack are then moved to
+RVT until SLVT is at most 28% and RVT at least 35% of the standard cells, counting neither taps, fill nor decap.
+Setup and hold must still be met at SS and FF after the move. The Vt counts and a TT leakage report by Vt class are
+recorded in the run records before and after the recovery.
+
+Throughput
+==========
+
+The leaf stream takes one beat per cycle, so a build of n leaves loads in n cycles. A pass over n clusters takes
+``n + 2R + 11`` cycles, and the node stream sends one record per cycle while ``node_tready`` is high. The next build
+loads while the previous one drains, and its passes start once the drain has issued the read of the previous build's
+last record.
+
+The workload run of the testbench sends back-to-back builds with ``node_tready`` held high and prints the figures
+defined in the interface specification, section Throughput figures. They are held to this bound::
+
+   build_cycles - pass_clusters - passes * (2 * window_radius + 13) - 8 * builds <= 0
+
+The bound allows the specification's 2R+13 cycles of latency for each pass, and eight cycles for each build to cover
+the load tail and the drain head. The design needs two cycles less for each pass. The bench also fails any single
+build over its own share of the bound, with eight cycles of slack in the runs that stall the streams at random. A
+2-leaf build, for example, takes one pass of 2 + 2R + 11 cycles and may take 2 + 2R + 13 + 8 cycles in all (33 at
+R = 5). Sign-off holds the workload's figure as the goal ``pass_bound_excess_cycles``.
+
+Verification
+============
+
+The testbench is self-checking. It reads the case files of the radius set in the package and compares every node
+beat with the reference model's. Throughout every run it checks that ``leaf_tready`` and ``node_tvalid`` are low while
+the core is in reset, that a stalled node beat holds, that the ring outputs are low while the ring side is in reset,
+and that each ring signal passes exactly one register stage. Every run starts with both resets at power-on, offers
+its builds back to back so that the next build loads while the previous one drains, and reads the status over the
+ring afterwards. The eleven runs below are those of the sign-off bench, named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run or check
+     - What it covers
+   * - ``+test=small``
+     - Builds of 2 to 16 leaves back to back, with equal distances, inverted and extreme boxes
+   * - ``+test=sizes``
+     - Builds of 256, 257 and 512 leaves
+   * - ``+test=identical``
+     - Identical boxes, one merge per pass (a 128-leaf build, then builds of 12 points and 9 full-range boxes)
+   * - ``+test=errors``
+     - Builds of 1, 513, 4, 1, 2, 1,030 and 16 leaves, each alone with its status read and cleared, then a short
+       error cleared while a long build ends between the capture and the update, then all of them back to back
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Eight builds of random size from 2 to 512, with gaps of 1 to 4 cycles in ``leaf_tvalid``, ignored leaf bits
+       set at random in every other build, and ``node_tready`` stalls of 1 to 4 and of 5 to 40 cycles, in idle
+       cycles and mid-drain
+   * - ``+test=start_clear``
+     - ``start`` cleared while a build is half loaded (state reads load), the build completing with ``leaf_tready``
+       then low for 1,000 cycles, and ``start`` set again for the builds behind it
+   * - ``+test=core_reset``
+     - A core reset alone mid-load, mid-pass and mid-drain of a 256-leaf build with the next build queued, a new
+       build offered from inside the reset and accepted within 16 cycles of its end, and ``core_reset`` read after
+       each reset
+   * - ``+test=ring_reset``
+     - A ring reset alone mid-build with capture, shift and update inside it, mid-shift, and while idle with no
+       ring traffic. A sticky error is cleared by it, a shift starts right after it ends, and the build in progress
+       completes with ``leaf_tready`` low after it.
+   * - ``+test=back_to_back``
+     - 300 back-to-back 2-leaf builds with the build count read over the ring while they run, then ``start``
+       cleared while idle and the exact count read
+   * - ``+test=workload``
+     - The workload (three random builds, a 512-leaf build, a 2-leaf build, three random builds) with
+       ``node_tready`` held high, the throughput figures and the activity for power
+   * - SRAM model test
+     - The project's model of ``fakeram_256x128``, a word written twice included (Icarus)
+   * - Four-state reset simulation
+     - No control output is unknown after reset (Icarus)
+   * - Scan shift simulation
+     - A pattern shifted through every chain
+   * - Floorplan check in CI
+     - Utilization, keep-out, pin sides and layers, macro orientation, rows beside macros, chains and routing layers
+
+The bench runs pass on the RTL at R = 5, and the SRAM model test passes. The four-state reset simulation and the
+scan shift simulation are planned and not yet in the repository, and the floorplan check has not yet run on a placed
+design. No run measures the node stream's rate on its own yet, because ``build_cycles`` stops at each build's first
+node beat.
