@@ -194,10 +194,11 @@ For each build of 2 to 512 leaves the node stream carries records 0 to n-2 in in
 and a build's record 0 follows the previous build's root. A build with an error sends no beat.
 
 ``node_tvalid`` is low while the core is in reset. Once it is high, it stays high, and ``node_tdata`` and
-``node_tlast`` stay stable, until the beat is accepted or the core is reset. ``node_tready`` is ignored while
-``node_tvalid`` is low. While ``node_tready`` is high the node stream carries one record per cycle, from the first
-record of a build to its root. ``node_tready`` may stay low for any number of cycles. The drain then holds its
-records, and no record is lost, repeated or reordered.
+``node_tlast`` stay stable, until the beat is accepted or the core is reset. While ``node_tvalid`` is low,
+``node_tdata`` and ``node_tlast`` hold the last beat sent. They are 0 during a core reset and until the first beat
+after it. ``node_tready`` is ignored while ``node_tvalid`` is low. While ``node_tready`` is high the node stream
+carries one record per cycle, from the first record of a build to its root. ``node_tready`` may stay low for any
+number of cycles. The drain then holds its records, and no record is lost, repeated or reordered.
 
 The next build may load while the previous build drains. Its passes start only after the drain has issued the read of
 the previous build's last record from the node banks. A long stall on ``node_tready`` therefore also holds the next
@@ -327,10 +328,11 @@ Crossing latency
 ================
 
 The ring side copies a status word from the core by a four-phase request and acknowledge, which it starts again
-whenever it is idle. One handshake takes about 6 ``ring_clk`` cycles (60 ns). A change in the core appears in the
-ring-side copy within 12 ``ring_clk`` cycles, and a capture taken after that reads it. After a core reset ends, the
-core answers no request for 48 ``core_clk`` cycles, so its reset event appears within 48 ``core_clk`` plus 12
-``ring_clk`` cycles (about 163 ns).
+whenever it is idle. One handshake takes 6 ``ring_clk`` cycles (60 ns) in func mode, and the next one starts as it
+ends, so while neither side is reset the ring side copies a word on every sixth ``ring_clk`` edge. A change in the
+core appears in the ring-side copy within 12 ``ring_clk`` cycles, and a capture taken after that reads it. After a
+core reset ends, the core answers no request for 48 ``core_clk`` cycles, so its reset event appears within 48
+``core_clk`` plus 12 ``ring_clk`` cycles (about 163 ns).
 
 Each event (short build, long build, core reset) waits in the core until a status word takes it. An event raised in
 the cycle in which a word is loaded goes into that word. The core-reset event is raised throughout a core reset,
@@ -389,7 +391,9 @@ A ring reset clears ``start``, the clear mask, the sticky errors, the status cop
 ``ring_out_*`` low. The core goes on as if ``start`` had been cleared, so the build in progress completes and drains.
 A status handshake cut by the reset starts again after it, and the status copy is refreshed within 12 ``ring_clk``
 cycles of the reset's end. A command that the ring stage takes on the first edge at which the ring side runs again is
-carried out, and a capture reads the reset values until the copy has been refreshed.
+carried out, and a capture reads the reset values until the copy has been refreshed. Only a handshake refreshes the
+copy, and the first one copies no earlier than the third edge after that first edge, so a capture that the ring
+stage takes on the first edge reads 0 in every status field.
 
 .. list-table::
    :header-rows: 1

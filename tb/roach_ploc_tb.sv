@@ -187,6 +187,7 @@ module roach_ploc_tb;
   longint leaf_wait_cycles = 0;
   longint node_progress_cycle = 0;
   longint last_root_cycle = 0;
+  longint last_node_cycle = 0;
   bit     leaf_drop = 1'b0;
   bit     leaf_gaps_on = 1'b0;
   bit     node_stalls_on = 1'b0;
@@ -298,6 +299,14 @@ module roach_ploc_tb;
     core_started && node_tvalid && !node_tready
       |=> core_reset_applied || (node_tvalid && $stable(node_tdata) && $stable(node_tlast)))
     else report_failure("node beat changed or withdrawn while node_tready was low");
+
+  node_beat_cleared_in_reset: assert property (@(posedge core_clk)
+    core_reset_applied |-> node_tdata === '0 && node_tlast === 1'b0)
+    else report_failure("node_tdata or node_tlast not 0 while the core is in reset");
+
+  node_beat_kept_while_idle: assert property (@(posedge core_clk)
+    core_started && !core_reset_applied && !node_tvalid |-> $stable(node_tdata) && $stable(node_tlast))
+    else report_failure("node_tdata or node_tlast changed while node_tvalid was low");
 
   ring_outputs_quiet_in_reset: assert property (@(posedge ring_clk)
     ring_reset_applied |-> !ring_out_data && !ring_out_shift && !ring_out_capture && !ring_out_update)
@@ -434,9 +443,14 @@ module roach_ploc_tb;
       report_failure($sformatf("%s record %0d: got %h last %0d, expected %h last %0d", build_label(send),
                                expected.index, node_tdata, node_tlast, expected.data, expected.last));
     end
+    if (!node_stalls_on && expected.index != 0 && core_cycle != last_node_cycle + 1) begin
+      report_failure($sformatf("%s record %0d came %0d cycles after the one before it with node_tready high",
+                               build_label(send), expected.index, core_cycle - last_node_cycle));
+    end
     send_records[send]++;
     node_beats++;
     node_progress_cycle = core_cycle;
+    last_node_cycle = core_cycle;
     if (expected.index == 0) begin
       measure_build(send);
     end
@@ -761,9 +775,11 @@ module roach_ploc_tb;
     core_rst_n = 1'b1;
     ring_wait(30);
 
-    // The power-on reset may leave the core-reset flag set, so clear it first
+    // Expect the core-reset flag from power-on, then clear it
+    expected_core_reset = 1'b1;
     ring_access(1'b0, 1'b1, status);
-    check_status("power-on status", status, CORE_IDLE, 1'b0);
+    check_status("power-on status", status, CORE_IDLE, 1'b1);
+    expected_core_reset = 1'b0;
     ring_access(1'b1, 1'b0, status);
     check_status("cleared status", status, CORE_IDLE, 1'b1);
     start_state = START_SET;
@@ -847,6 +863,32 @@ module roach_ploc_tb;
              received[BACK_BITS +: STATUS_BITS]);
   endtask
 
+  // Capture in the first ring cycle after a ring reset and expect every status field at its reset value
+  task automatic first_capture_after_ring_reset();
+    logic [CHAIN_BITS-1:0] sent;
+    logic [CHAIN_BITS-1:0] received;
+    int count;
+    front_capture_value = FRONT_BITS'($urandom);
+    back_capture_value = BACK_BITS'($urandom);
+    sent = CHAIN_BITS'({$urandom, $urandom, $urandom});
+    ring_step(1'b0, 1'b1, 1'b0, 1'b0);
+    ring_shift_only(sent, received, count);
+    if (count != CHAIN_BITS) begin
+      report_failure($sformatf("first capture after ring reset: %0d bits came back, expected %0d", count,
+                               CHAIN_BITS));
+    end
+    if (received[BACK_BITS-1:0] !== back_capture_value
+        || received[CHAIN_BITS-1 -: FRONT_BITS] !== front_capture_value) begin
+      report_failure("first capture after ring reset: model blocks lost their captured values");
+    end
+    if (received[BACK_BITS +: STATUS_BITS] !== '0) begin
+      report_failure($sformatf("first capture after ring reset read %h, expected 0",
+                               received[BACK_BITS +: STATUS_BITS]));
+    end
+    $display("[%0d] first capture after ring reset read ring register %h", core_cycle,
+             received[BACK_BITS +: STATUS_BITS]);
+  endtask
+
   // Send a file's builds back to back and check the status after
   task automatic run_stream(input int first, input int last);
     int send;
@@ -867,6 +909,7 @@ module roach_ploc_tb;
       read_idle_status($sformatf("status after %s", build_label(send)), 1'b1);
     end
     run_clear_race(first, last);
+    run_event_clear_race(first);
     $display("[%0d] errors.mem again, back to back", core_cycle);
     run_stream(first, last);
   endtask
@@ -909,6 +952,64 @@ module roach_ploc_tb;
     expected_short = 1'b0;
     wait_idle();
     read_idle_status("status after clearing the short error", 1'b1);
+  endtask
+
+  // Land a short-build event on the ring side in the cycle of an update that clears its bit
+  // Status copies arrive on every sixth ring edge while nothing resets. Each trial lasts 211 ring cycles, one
+  // more than a multiple of 6, so six trials put the update on every phase of that period and exactly one of
+  // them meets the copy that carries the event. A capture on the edge after the update reads the bit set only
+  // in that trial, and there only if the event wins.
+  task automatic run_event_clear_race(input int short_index);
+    logic [CHAIN_BITS-1:0] sent;
+    logic [CHAIN_BITS-1:0] received;
+    logic [STATUS_BITS-1:0] status;
+    int count;
+    int send;
+    int kept = 0;
+    string pattern = "";
+    $display("[%0d] short-build events against clearing updates", core_cycle);
+    for (int trial = 0; trial < 6; trial++) begin
+      // Set the short error and load it into the clear mask
+      send = queue_build(short_index);
+      ring_wait(20);
+      sent = CHAIN_BITS'({$urandom, $urandom, $urandom});
+      sent[BACK_BITS +: 2] = 2'b11;
+      ring_step(1'b0, 1'b1, 1'b0, 1'b0);
+      ring_step(1'b0, 1'b0, 1'b0, 1'b0);
+      ring_shift_only(sent, received, count);
+      status = received[BACK_BITS +: STATUS_BITS];
+      if (count != CHAIN_BITS || status[6:4] !== 3'b001) begin
+        report_failure($sformatf("event trial %0d: errors read %b before the clear, expected 001", trial,
+                                 status[6:4]));
+      end
+
+      // Send the next short build six ring cycles before the update acts, then capture on the edge after it
+      ring_wait(39);
+      send = queue_build(short_index);
+      ring_step(1'b0, 1'b0, 1'b0, 1'b0);
+      ring_step(1'b0, 1'b0, 1'b0, 1'b0);
+      ring_step(1'b0, 1'b0, 1'b1, 1'b0);
+      ring_step(1'b0, 1'b1, 1'b0, 1'b0);
+      ring_shift_only(sent, received, count);
+      status = received[BACK_BITS +: STATUS_BITS];
+      if (count != CHAIN_BITS || status[6:5] !== 2'b00 || status[3:2] !== 2'(CORE_IDLE)) begin
+        report_failure($sformatf("event trial %0d: state %0d and errors %b after the clear", trial, status[3:2],
+                                 status[6:4]));
+      end
+      kept += status[4];
+      pattern = {pattern, status[4] ? "1" : "0"};
+    end
+    $display("[%0d] short error read after the clearing update in trials 0 to 5: %s", core_cycle, pattern);
+    if (kept != 1) begin
+      report_failure($sformatf("%0d of 6 trials kept the short error through its clearing update, expected 1",
+                               kept));
+    end
+
+    // Clear whatever the last trial left
+    ring_wait(30);
+    ring_access(1'b1, 1'b1, status);
+    expected_short = 1'b0;
+    read_idle_status("status after the event trials", 1'b1);
   endtask
 
   // Clear start while a build loads
@@ -1008,6 +1109,43 @@ module roach_ploc_tb;
       read_idle_status($sformatf("status after core reset %s", phases[phase]), 1'b1);
     end
     read_idle_status("status after the core resets", 1'b1);
+    run_handshake_reset(first_small, last_small);
+  endtask
+
+  // Reset the core at points spread over the status handshake and read the whole word after each
+  // Each trial moves the reset 2 core cycles further from the previous release, about 60 ns over 34 trials,
+  // which covers the handshake that restarts after every core reset.
+  task automatic run_handshake_reset(input int first_small, input int last_small);
+    longint release_cycle;
+    longint target;
+    int pair = -1;
+    int send;
+    for (int index = first_small; index <= last_small; index++) begin
+      if (pair < 0 && build_list[index].leaves == 2) begin
+        pair = index;
+      end
+    end
+    if (pair < 0) begin
+      stop_run("small.mem holds no 2-leaf build");
+      return;
+    end
+
+    send = queue_build(pair);
+    wait_send_done(send);
+    release_cycle = core_cycle;
+    for (int trial = 0; trial < 34; trial++) begin
+      target = release_cycle + 1700 + 2 * trial;
+      if (core_cycle > target) begin
+        stop_run($sformatf("handshake trial %0d started late", trial));
+      end
+      while (core_cycle < target) begin
+        core_wait(1);
+      end
+      $display("[%0d] core reset %0d in the status handshake", core_cycle, trial);
+      core_reset_pulse(4, pair, send, release_cycle);
+      wait_send_done(send);
+      read_idle_status($sformatf("status after handshake reset %0d", trial), 1'b1);
+    end
   endtask
 
   // Reset the ring side alone mid-build, mid-shift and while idle
@@ -1069,15 +1207,16 @@ module roach_ploc_tb;
     send = queue_build(first_small + 1);
     wait_idle();
 
-    // Reset while idle, with no ring traffic
+    // Reset while idle, with no ring traffic, after the status copy has shown the builds
     core_wait(20);
+    ring_wait(30);
     $display("[%0d] ring reset while idle", core_cycle);
     ring_reset_pulse(6, 1'b0);
-    core_wait(4);
     if (leaf_tready !== 1'b0) begin
       report_failure("leaf_tready high after a ring reset while idle");
     end
     leaf_ready_must_be_low = 1'b1;
+    first_capture_after_ring_reset();
     ring_wait(30);
     ring_access(1'b0, 1'b0, status);
     check_status("status after ring reset while idle", status, CORE_IDLE, 1'b1);
