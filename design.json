@@ -50,7 +50,7 @@
   "model": "model/roach_ploc_model.py",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/roach_ploc.func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/roach_ploc.func.sdc"]},
   "goal": {"figure": "cells", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Acceleration Data Structure Hardware (Viitanen et al., SIGGRAPH 2019)"]}
 }

@@ -36,6 +36,7 @@ module node_drain
   logic [2:0] committed;
   (* keep *) logic issue_when_ready;
   (* keep *) logic issue_when_stalled;
+  (* keep *) logic [POSITION_WIDTH-1:0] next_index;
   logic output_free;
   logic delivered;
   logic queue_empty;
@@ -67,11 +68,15 @@ module node_drain
     end
   end
 
+  // Step the read index. The next value is a kept net so that synthesis cannot fold the late
+  // read decision into the increment's carry chain.
+  assign next_index = request_last ? '0 : request_index + 1'b1;
+
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       request_index <= '0;
     end else if (request_read) begin
-      request_index <= request_last ? '0 : request_index + 1'b1;
+      request_index <= next_index;
     end
   end
 
