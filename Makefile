@@ -1,0 +1,102 @@
+# Roach-PLOC flow
+
+# Settings
+DESIGN := roach_ploc
+THREADS ?= 8
+BUILD ?= build/$(DESIGN)
+FLOW_HOME ?= /opt/orfs/flow
+NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+FUNC_SDC ?= constraints/$(DESIGN).func.sdc
+CORE_WIDTH ?=
+CORE_HEIGHT ?=
+SCAN_CHAINS ?= 0
+
+# Folders and inputs
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+STAMPS := $(BUILD)/stamps
+RTL := design.json $(sort $(wildcard rtl/*.sv))
+SDC := $(sort $(wildcard constraints/*.sdc))
+
+# Tool environment
+export THREADS FLOW_HOME NETLIST FUNC_SDC CORE_WIDTH CORE_HEIGHT SCAN_CHAINS
+export FLOW_DIR := $(CURDIR)/flow
+export RESULTS_DIR := $(BUILD)
+export REPORTS_DIR := $(REPORTS)
+export QT_QPA_PLATFORM := offscreen
+
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+
+.DELETE_ON_ERROR:
+.PHONY: synth synth-timing floorplan place ci ci-flow check-floorplan check-floorplan-faults early clean FORCE
+
+synth: $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/place.odb
+
+# Rewrite a stage's stamp only when the content of its inputs or settings changes
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+$(STAMPS)/synth.hash: FORCE
+	$(call stamp,flow/synth.tcl $(RTL),)
+
+$(STAMPS)/floorplan.hash: FORCE
+	$(call stamp,flow/floorplan.tcl flow/pdn.tcl $(SDC) $(FUNC_SDC),$(NETLIST) $(FUNC_SDC) $(CORE_WIDTH) $(CORE_HEIGHT) $(THREADS))
+
+$(STAMPS)/place.hash: FORCE
+	$(call stamp,flow/place.tcl $(wildcard flow/scan_replace.tcl) $(SDC) $(FUNC_SDC),$(FUNC_SDC) $(THREADS))
+
+# Synthesize
+$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.hash
+	@mkdir -p $(LOGS) $(@D)
+	SYNTH_OUT=$(@D) yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
+
+# Floorplan, restarting from the netlist
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.hash $(NETLIST)
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(OPENROAD) -log $(LOGS)/floorplan.log flow/floorplan.tcl
+
+# Place, restarting from the floorplan
+$(BUILD)/place.odb: $(STAMPS)/place.hash $(BUILD)/floorplan.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
+
+# Hold the placed design to the floorplan targets
+check-floorplan: $(BUILD)/place.odb
+	CHECK_DB=$(BUILD)/place.odb $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+# Show that the check fails on each broken copy of the placed design
+check-floorplan-faults: $(BUILD)/place.odb
+	@mkdir -p $(BUILD)/faults
+	@for fault in rotate_macro cell_in_keepout; do \
+	  echo "Fault $$fault"; \
+	  FAULT=$$fault CHECK_DB=$(BUILD)/place.odb FAULT_DB=$(BUILD)/faults/$$fault.odb \
+	    $(OPENROAD) -log $(LOGS)/fault_$$fault.log tests/floorplan_faults.tcl || exit 1; \
+	  if CHECK_DB=$(BUILD)/faults/$$fault.odb $(OPENROAD) -log $(LOGS)/check_$$fault.log scripts/check_floorplan.tcl >/dev/null; then \
+	    echo "The floorplan check passed the $$fault fault"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(LOGS)/check_$$fault.log; \
+	done
+
+# Run the early sign-off on the placed design
+early: $(BUILD)/place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb
+
+ci-flow: check-floorplan check-floorplan-faults early
+
+# Run every CI check
+ci:
+	bash scripts/ci.sh
+
+# Time the synthesized netlist at SS with no wires
+synth-timing: $(BUILD)/synth/$(DESIGN).v
+	$(OPENROAD) -log $(LOGS)/synth_timing.log flow/synth_timing.tcl
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+names=()
+
+# Record one step's outcome
+record() {
+  local name=$1
+  local status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    names+=("$name")
+    echo "FAIL $name (exit $status, log in $out/$name.log)"
+  fi
+}
+
+# Run one step with its log
+step() {
+  local name=$1
+  shift
+  echo "Running $name"
+  "$@" > "$out/$name.log" 2>&1
+  record "$name" $?
+}
+
+# Start the function checks beside the flow
+echo "Starting sign-off lock, design, bench, coverage and mutants"
+signoff run signoff/roach_ploc.toml --only lock,design,bench,coverage,mutants -j 6 \
+  --out build/signoff/ci_function > "$out/signoff_function.log" 2>&1 &
+function_job=$!
+
+# Check the model, the cases and the SRAM model
+step model_test python3 model/test_model.py
+step cases_current python3 tests/cases/generate_cases.py --check
+step sram_model_test bash tests/run_sram_model_test.sh
+step reset_simulation_rtl bash scripts/reset_sim
+
+# Run the flow through placement and its checks
+step flow make ci-flow THREADS="$threads"
+
+# Collect the function checks
+wait $function_job
+function_status=$?
+tail -n 12 "$out/signoff_function.log"
+if ! tail -n 1 "$out/signoff_function.log" | grep -q "^SIGNOFF PARTIAL"; then
+  function_status=1
+fi
+record signoff_function $function_status
+
+tail -n 8 "$out/flow.log"
+if [ "$failed" -ne 0 ]; then
+  echo "Failed: ${names[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

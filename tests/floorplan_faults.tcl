@@ -1,0 +1,41 @@
+# Floorplan check faults
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set fault $::env(FAULT)
+
+# Break one floorplan rule in the copy
+switch $fault {
+  rotate_macro {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R90
+        $inst setPlacementStatus FIRM
+        puts "Rotated [$inst getName] to R90"
+        break
+      }
+    }
+  }
+  cell_in_keepout {
+    foreach blockage [$block getBlockages] {
+      if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "CORE"} {
+        $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        puts "Moved [$inst getName] into the keep-out"
+        break
+      }
+    }
+  }
+  default {
+    error "Unknown fault $fault"
+  }
+}
+
+# Mark the copy as generated
+odb::dbStringProperty_create $block generated_by "tests/floorplan_faults.tcl with FAULT=$fault"
+write_db $::env(FAULT_DB)
