@@ -661,7 +661,14 @@ ring afterwards. The eleven runs below are those of the sign-off bench, named by
    * - Floorplan check in CI
      - Utilization, keep-out, pin sides and layers, macro orientation, rows beside macros, chains and routing layers
 
-The bench runs pass on the RTL at R = 5, and the SRAM model test passes. The four-state reset simulation and the
-scan shift simulation are planned and not yet in the repository, and the floorplan check has not yet run on a placed
-design. No run measures the node stream's rate on its own yet, because ``build_cycles`` stops at each build's first
-node beat.
+The bench runs pass on the RTL at R = 5, and the SRAM model test passes. Every run without ``node_tready`` stalls
+checks that each record after the first follows its predecessor in the next cycle, so the node stream's rate of one
+beat per cycle is measured. The floorplan check passes on the placed design of run 002. The four-state reset
+simulation and the scan shift simulation are planned and not yet in the repository.
+
+The mutant draw of the sign-off command is caught in full but for one mutant, which holds the compactor's clock-gate
+enable on. No port can show it. The compactor's gate shares its enable with the datapath's, both close one edge
+after the last ``pass_done`` when every valid bit is 0, the counters load only on a valid decision or on
+``build_begin`` (which is 1 only while the gate is open), and the data registers that the extra edges reload are read
+only under those valid bits. The mutant therefore clocks about 250 flops while the core is idle and changes nothing
+else, so it is listed and has no test.

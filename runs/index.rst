@@ -28,3 +28,12 @@ area without the SRAMs.
      - n/a
      - n/a
      - 5,220
+   * - :doc:`002_first_placement`
+     - 5cdd82c
+     - detailed placement, R = 5
+     - -28.4
+     - -1,334
+     - not run
+     - 0 (estimate)
+     - n/a
+     - 6,965

@@ -1,0 +1,73 @@
+# Roach-PLOC
+
+Roach-PLOC is the locally ordered clustering (PLOC) engine of a GPU's BVH builder. It takes one build of 2 to 512
+leaves in Morton order over a 128-bit AXI4-Stream, merges mutual nearest neighbours in a sliding window of radius 5
+pass by pass until one cluster remains, and streams the internal node records to the BVH writer over a second
+128-bit AXI4-Stream. Start, status and pass counts are reached over a daisy-chained register ring on its own clock.
+The block is one flat hard macro on ASAP7 with six `fakeram_256x128` SRAMs, aimed at 889 ps (1.125 GHz) at SS with
+5% OCV.
+
+![Placed layout, run 002](runs/images/002_place.png)
+
+The design is not signed off. It has been synthesized, floorplanned and placed at full size. The clock trees,
+routing, GDS and the full sign-off run are still open.
+
+## Targets and results
+
+Figures come from commit 5cdd82c (runs 001 and 002) and from the bench and sign-off checks at that commit.
+
+| Target | Specification | Measured | Where | Status |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV | 889 ps, setup slack >= 0 | -28.4 ps WNS, -1,334 ps TNS after placement, ideal clock | run 002 | open |
+| Hold at FF | >= 0 | not run | | open |
+| Ring clock | 10 ns | met after placement | run 002 | open until sign-off |
+| Leaf, node and ring port budgets | 355, 445 and 4,500 ps | in the constraints, held by `signoff --early` (sdc 21 of 21) | run 002 | open until sign-off |
+| Cells | about 50,000 | 50,739 synthesized at R = 5 | run 001, commit 5cdd82c | met |
+| Window radius | 3 to 5, nearest the size | 5 | run 001 | met |
+| Pass bound | excess <= 0 | -254 cycles on the workload run | bench `+test=workload` | met |
+| Outline | 2:1, 53% utilization | 238.572 x 119.070 um core, 2.004:1, 54.2% (outline not frozen) | run 002 | open until RTL freeze |
+| Keep-out | 24 x 24 um at mid-height, 0.4 W | no cell, no M1-M5 shape inside | floorplan check, run 002 | met at placement |
+| Layers | M1-M7 signals, M8-M9 supply | set in the flow, supply pins on M9 | floorplan check, run 002 | met at placement |
+| Full scan | every flop a scan flop | 6,001 scan flops, chains not yet stitched | run 002 | open |
+| Clock gating | gated units | 5 ICG gates | run 001 | met in the netlist |
+| Static IR drop | 3% per rail | not run | | open |
+| Vt mix | SLVT <= 28%, RVT >= 35% | not measured after placement | | open |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `signoff --only mutants` | met |
+| Coverage | 90% of lines and branches | 100% and 98.9% | `signoff --only coverage` | met |
+
+## What is closed and what is open
+
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table (`doc/design_review.rst`),
+the bit-exact reference model, the full RTL at R = 5, the self-checking testbench with eleven runs, the constraints
+for the `func` and `shift` modes, synthesis, the floorplan with its power grid, scan-flop replacement and placement.
+
+Open: scan stitching and the scan shift simulation, the four-state reset simulation, the clock trees, routing, the
+GDS, the full sign-off run in both modes at SS and FF, static IR drop, leakage recovery to the Vt mix, the frozen
+outline and the hand-off views. A survivor of the mutant draw (the compactor's clock-gate enable stuck on) only
+costs power and cannot be seen at any port; the testbench section of the plan gives the argument.
+
+## Using the repository
+
+You need the tools of the `chip` machine: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
+KLayout, Python 3 and the installed `signoff` command, which is the project's sign-off. The ASAP7 platform is read
+from `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`) and never copied.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: model and case checks, SRAM model test, four-state reset simulation, the flow through placement with the floorplan check and its fault cases, `signoff --early` on the placed database, and `signoff --only lock,design,bench,coverage,mutants` |
+| `make synth`, `make floorplan`, `make place` | One flow stage each, restarting from the previous stage's database under `build/roach_ploc/`; a stage reruns when the content of its inputs changes |
+| `make synth-timing` | SS timing of the synthesized netlist with no wires |
+| `signoff run signoff/roach_ploc.toml --only bench` | The testbench's eleven runs on the RTL |
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | The SystemVerilog, one module per file, top `roach_ploc` |
+| `tb/` | The testbench and the project's SRAM model |
+| `model/` | The reference model and its test |
+| `tests/` | Generated cases (`tests/cases/`, with their generator), the SRAM model test and the floorplan check's fault cases |
+| `constraints/` | The SDC for the `func` and `shift` modes |
+| `flow/` | Yosys and OpenROAD scripts, one for each stage |
+| `scripts/` | The CI driver and the floorplan check |
+| `signoff/` | The sign-off configuration and the specification's locked limits |
+| `doc/` | The plan, the interface specification and the design review |
+| `runs/` | The run table and a record of each run that decided something |
