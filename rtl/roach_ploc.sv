@@ -481,10 +481,22 @@ module roach_ploc
     .read_data(node_high_data)
   );
 
-  // Feed the pass reads into the window
-  assign pass_read_valid = list_a_read_valid | list_b_read_valid;
-  assign pass_read_last = list_a_read_valid ? list_a_read_last : list_b_read_last;
-  assign pass_read_cluster = list_a_read_valid ? list_a_read_word : list_b_read_word;
+  // Register the pass's source list beside the distance array
+  // The read registers stand in the island channels, far from the distance units, so the list select
+  // gets a stage of its own to keep it and the long buses out of the extent stage. L becomes 2R+12.
+  always_ff @(posedge datapath_clk) begin
+    if (core_reset) begin
+      pass_read_valid <= 1'b0;
+      pass_read_last <= 1'b0;
+    end else begin
+      pass_read_valid <= list_a_read_valid | list_b_read_valid;
+      pass_read_last <= list_a_read_valid ? list_a_read_last : list_b_read_last;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    pass_read_cluster <= list_a_read_valid ? list_a_read_word : list_b_read_word;
+  end
 
   distance_array #(
     .RADIUS(WINDOW_RADIUS)
