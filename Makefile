@@ -9,7 +9,7 @@ NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 FUNC_SDC ?= constraints/$(DESIGN).func.sdc
 CORE_WIDTH ?=
 CORE_HEIGHT ?=
-SCAN_CHAINS ?= 0
+SCAN_CHAINS ?= 10
 
 # Folders and inputs
 LOGS := $(BUILD)/logs
@@ -28,7 +28,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth synth-timing floorplan place ci ci-flow check-floorplan check-floorplan-faults early clean FORCE
+.PHONY: synth synth-timing floorplan place scan-shift ci ci-flow check-floorplan check-floorplan-faults early clean FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan.odb
@@ -48,7 +48,7 @@ $(STAMPS)/floorplan.hash: FORCE
 	$(call stamp,flow/floorplan.tcl flow/pdn.tcl $(SDC) $(FUNC_SDC),$(NETLIST) $(FUNC_SDC) $(CORE_WIDTH) $(CORE_HEIGHT) $(THREADS))
 
 $(STAMPS)/place.hash: FORCE
-	$(call stamp,flow/place.tcl $(wildcard flow/scan_replace.tcl) $(SDC) $(FUNC_SDC),$(FUNC_SDC) $(THREADS))
+	$(call stamp,flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl $(SDC) $(FUNC_SDC),$(FUNC_SDC) $(THREADS))
 
 # Synthesize
 $(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.hash
@@ -86,7 +86,11 @@ check-floorplan-faults: $(BUILD)/place.odb
 early: $(BUILD)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb
 
-ci-flow: check-floorplan check-floorplan-faults early
+# Shift a pattern through every chain of the placed netlist
+scan-shift: $(BUILD)/place.odb
+	bash scripts/scan_shift_sim $(BUILD)/place.v $(BUILD)/scan_chains.txt $(BUILD)/scan_shift
+
+ci-flow: check-floorplan check-floorplan-faults early scan-shift
 
 # Run every CI check
 ci:

@@ -57,6 +57,9 @@ foreach inst [$block getInsts] {
 set density [format %.2f [expr {$cell_area / $row_area + 0.20}]]
 puts [format "Cells %.1f um2 in %.1f um2 of rows, target density %s" $cell_area $row_area $density]
 global_placement -timing_driven -density $density
+
+# Stitch the scan chains in placement order
+source $::env(FLOW_DIR)/scan_stitch.tcl
 estimate_parasitics -placement
 write_db $results/place_global.odb
 
@@ -80,6 +83,7 @@ tee -file $reports/place.rpt {report_worst_slack -max}
 tee -file $reports/place.rpt -append {report_tns}
 tee -file $reports/place.rpt -append {report_design_area}
 write_db $results/place.odb
+write_verilog $results/place.v
 
 # Estimate congestion with the kit's layer derating
 set_global_routing_layer_adjustment M2-M7 0.25

@@ -42,7 +42,6 @@ if {$chain_count < 2} {
 }
 set ring_chain [expr {$chain_count - 1}]
 set core_chains $ring_chain
-set scan_enable [$block findBTerm scan_enable]
 
 # Check every clock gate's test enable
 foreach inst [$block getInsts] {
@@ -303,7 +302,7 @@ odb::dbNet_destroy $tie_net
 # Write the chain description
 set chain_file $::env(RESULTS_DIR)/scan_chains.txt
 set handle [open $chain_file w]
-puts $handle "# Scan chains of roach_ploc"
+puts $handle "# Scan chains of roach_ploc, written by flow/scan_stitch.tcl"
 puts $handle "# chain CHAIN length LENGTH clock CLOCK scan_in PORT scan_out PORT inverting 0|1"
 puts $handle "# CHAIN POSITION INSTANCE CLOCK, from scan_in to scan_out"
 for {set chain 0} {$chain < $chain_count} {incr chain} {

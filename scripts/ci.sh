@@ -44,6 +44,7 @@ step model_test python3 model/test_model.py
 step cases_current python3 tests/cases/generate_cases.py --check
 step sram_model_test bash tests/run_sram_model_test.sh
 step reset_simulation_rtl bash scripts/reset_sim
+step reset_simulation_fault tclsh tests/reset_sim_faults.tcl build/ci/reset_sim_faults
 
 # Run the flow through placement and its checks
 step flow make ci-flow THREADS="$threads"

@@ -33,8 +33,8 @@ module reset_tb;
   logic ring_out_update;
   logic [CHAINS-1:0] scan_out;
 
-  logic [CORE_OUTPUTS-1:0] core_outputs;
-  logic [RING_OUTPUTS-1:0] ring_outputs;
+  logic [2:0] core_outputs;
+  logic [3:0] ring_outputs;
   string core_names [CORE_OUTPUTS];
   string ring_names [RING_OUTPUTS];
   real core_unknown_at [CORE_OUTPUTS];
@@ -84,8 +84,22 @@ module reset_tb;
   end
 
   // Group the outputs by clock, the last scan chain being on the ring clock
-  assign core_outputs = {leaf_tready, node_tvalid, node_tlast, scan_out[CHAINS-2:0]};
-  assign ring_outputs = {ring_out_data, ring_out_shift, ring_out_capture, ring_out_update, scan_out[CHAINS-1]};
+  assign core_outputs = {leaf_tready, node_tvalid, node_tlast};
+  assign ring_outputs = {ring_out_data, ring_out_shift, ring_out_capture, ring_out_update};
+
+  function automatic logic core_output(input int index);
+    if (index < 3) begin
+      return core_outputs[2-index];
+    end
+    return scan_out[index-3];
+  endfunction
+
+  function automatic logic ring_output(input int index);
+    if (index < 4) begin
+      return ring_outputs[3-index];
+    end
+    return scan_out[CHAINS-1];
+  endfunction
 
   initial begin
     core_names[0] = "leaf_tready";
@@ -113,7 +127,7 @@ module reset_tb;
     core_edges++;
     if (core_edges >= SETTLE_EDGES) begin
       for (int index = 0; index < CORE_OUTPUTS; index++) begin
-        value = core_outputs[CORE_OUTPUTS-1-index];
+        value = core_output(index);
         if (value !== 1'b0 && value !== 1'b1 && core_unknown_at[index] < 0.0) begin
           core_unknown_at[index] = $realtime;
           $display("%s is %b at %0.3f ns", core_names[index], value, $realtime);
@@ -127,7 +141,7 @@ module reset_tb;
     ring_edges++;
     if (ring_edges >= SETTLE_EDGES) begin
       for (int index = 0; index < RING_OUTPUTS; index++) begin
-        value = ring_outputs[RING_OUTPUTS-1-index];
+        value = ring_output(index);
         if (value !== 1'b0 && value !== 1'b1 && ring_unknown_at[index] < 0.0) begin
           ring_unknown_at[index] = $realtime;
           $display("%s is %b at %0.3f ns", ring_names[index], value, $realtime);
