@@ -7,8 +7,10 @@ BUILD ?= build/$(DESIGN)
 FLOW_HOME ?= /opt/orfs/flow
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 FUNC_SDC ?= constraints/$(DESIGN).func.sdc
-CORE_WIDTH ?=
-CORE_HEIGHT ?=
+# Outline frozen with the RTL at commit 6f2c093: 53% of the scan-inserted cells (7,138 um2) plus the SRAM
+# footprints (8,427 um2), 2:1 with the long side east-west
+CORE_WIDTH ?= 242.298
+CORE_HEIGHT ?= 121.230
 SCAN_CHAINS ?= 10
 
 # Folders and inputs

@@ -37,3 +37,12 @@ area without the SRAMs.
      - 0 (estimate)
      - n/a
      - 6,965
+   * - :doc:`003_scan_and_list_select`
+     - 6f2c093
+     - detailed placement with scan chains
+     - -22.0
+     - -669
+     - not run
+     - 0 (estimate)
+     - n/a
+     - 7,138
