@@ -7,28 +7,29 @@ pass by pass until one cluster remains, and streams the internal node records to
 The block is one flat hard macro on ASAP7 with six `fakeram_256x128` SRAMs, aimed at 889 ps (1.125 GHz) at SS with
 5% OCV.
 
-![Placed layout, run 002](runs/images/002_place.png)
+![Placed layout, run 003](runs/images/003_place.png)
 
-The design is not signed off. It has been synthesized, floorplanned and placed at full size. The clock trees,
-routing, GDS and the full sign-off run are still open.
+The design is not signed off. It has been synthesized, floorplanned, placed and scan-stitched at full size. The RTL
+is frozen at commit 6f2c093, with the outline fixed from it. The clock trees, routing, GDS and the full sign-off run
+are still open.
 
 ## Targets and results
 
-Figures come from commit 5cdd82c (runs 001 and 002) and from the bench and sign-off checks at that commit.
+Figures come from commit 6f2c093 (run 003) unless the row names another run, and from the bench and sign-off checks at that commit.
 
 | Target | Specification | Measured | Where | Status |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 889 ps, setup slack >= 0 | -28.4 ps WNS, -1,334 ps TNS after placement, ideal clock | run 002 | open |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 889 ps, setup slack >= 0 | -22.0 ps WNS, -669 ps TNS after placement, ideal clock | run 003 | open |
 | Hold at FF | >= 0 | not run | | open |
-| Ring clock | 10 ns | met after placement | run 002 | open until sign-off |
-| Leaf, node and ring port budgets | 355, 445 and 4,500 ps | in the constraints, held by `signoff --early` (sdc 21 of 21) | run 002 | open until sign-off |
-| Cells | about 50,000 | 50,739 synthesized at R = 5 | run 001, commit 5cdd82c | met |
+| Ring clock | 10 ns | met after placement | run 003 | open until sign-off |
+| Leaf, node and ring port budgets | 355, 445 and 4,500 ps | in the constraints, held by `signoff --early` (sdc 21 of 21) | run 003 | open until sign-off |
+| Cells | about 50,000 | 55,915 synthesized at R = 5 (50,739 before the list select's register) | runs 001, 003 | met |
 | Window radius | 3 to 5, nearest the size | 5 | run 001 | met |
-| Pass bound | excess <= 0 | -254 cycles on the workload run | bench `+test=workload` | met |
-| Outline | 2:1, 53% utilization | 238.572 x 119.070 um core, 2.004:1, 54.2% (outline not frozen) | run 002 | open until RTL freeze |
-| Keep-out | 24 x 24 um at mid-height, 0.4 W | no cell, no M1-M5 shape inside | floorplan check, run 002 | met at placement |
-| Layers | M1-M7 signals, M8-M9 supply | set in the flow, supply pins on M9 | floorplan check, run 002 | met at placement |
-| Full scan | every flop a scan flop | 6,001 scan flops, chains not yet stitched | run 002 | open |
+| Pass bound | excess <= 0 | -139 cycles on the workload run | bench `+test=workload` | met |
+| Outline | 2:1, 53% utilization | 242.298 x 121.230 um core, 2:1, 53% of the scan-inserted netlist plus SRAM footprints; 52% after placement | run 003 | met |
+| Keep-out | 24 x 24 um at mid-height, 0.4 W | no cell, no M1-M5 shape inside | floorplan check, run 003 | met at placement |
+| Layers | M1-M7 signals, M8-M9 supply | set in the flow, supply pins on M9 | floorplan check, run 003 | met at placement |
+| Full scan | every flop a scan flop | 6,110 scan flops in ten chains (nine of 654 to 658 on `core_clk`, one of 95 on `ring_clk`), scan shift simulation passes | run 003 | met at placement |
 | Clock gating | gated units | 5 ICG gates | run 001 | met in the netlist |
 | Static IR drop | 3% per rail | not run | | open |
 | Vt mix | SLVT <= 28%, RVT >= 35% | not measured after placement | | open |
@@ -41,9 +42,11 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design revi
 the bit-exact reference model, the full RTL at R = 5, the self-checking testbench with eleven runs, the constraints
 for the `func` and `shift` modes, synthesis, the floorplan with its power grid, scan-flop replacement and placement.
 
-Open: scan stitching and the scan shift simulation, the four-state reset simulation, the clock trees, routing, the
-GDS, the full sign-off run in both modes at SS and FF, static IR drop, leakage recovery to the Vt mix, the frozen
-outline and the hand-off views. A survivor of the mutant draw (the compactor's clock-gate enable stuck on) only
+Also closed: scan stitching by placement with the scan shift simulation, the four-state reset simulation on the RTL,
+and the RTL freeze with its outline.
+
+Open: the clock trees, routing, the GDS, the full sign-off run in both modes at SS and FF, static IR drop, leakage
+recovery to the Vt mix and the hand-off views. A survivor of the mutant draw (the compactor's clock-gate enable stuck on) only
 costs power and cannot be seen at any port; the testbench section of the plan gives the argument.
 
 ## Using the repository
@@ -54,9 +57,10 @@ from `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`) and never copied.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and case checks, SRAM model test, four-state reset simulation, the flow through placement with the floorplan check and its fault cases, `signoff --early` on the placed database, and `signoff --only lock,design,bench,coverage,mutants` |
+| `make ci` | The test command: model and case checks, SRAM model test, four-state reset simulation and its fault case, the flow through placement with the floorplan check and its fault cases, the scan shift simulation, `signoff --early` on the placed database, and `signoff --only lock,design,bench,coverage,mutants` |
 | `make synth`, `make floorplan`, `make place` | One flow stage each, restarting from the previous stage's database under `build/roach_ploc/`; a stage reruns when the content of its inputs changes |
 | `make synth-timing` | SS timing of the synthesized netlist with no wires |
+| `make scan-shift` | The scan shift simulation through every chain of the placed netlist |
 | `signoff run signoff/roach_ploc.toml --only bench` | The testbench's eleven runs on the RTL |
 
 | Folder | Contents |
