@@ -8,8 +8,10 @@ faults in the plan that showed while the RTL was written and first synthesized. 
 specification carry every fix, and the last two columns name the run or check that covers it and what has been run.
 
 The bench runs are named by their plusargs. All eleven pass on the RTL at R = 5, and the SRAM model test passes. The
-four-state reset simulation and the scan shift simulation are planned and not yet in the repository. Floorplan,
-timing, crossing and static drop checks are planned until their runs land.
+four-state reset simulation passes on the RTL and fails on a copy with one reset removed. The scan shift simulation
+passes on all ten chains of the placed netlist of run 003. The floorplan check passes on the placed designs of runs
+002 and 003 and fails on both of its fault cases. Timing at SS and FF after the clock tree, the crossings check on
+the final netlist, static drop and the sign-off goals are planned until their runs land.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ timing, crossing and static drop checks are planned until their runs land.
        handshake and port flops stay on the free-running clock.
      - Four-state reset simulation (no control output unknown after reset), and ``+test=ring_reset`` with a ring
        reset alone while idle (ring outputs low, ``start`` cleared)
-     - Bench run passes. Four-state simulation planned.
+     - Passes.
    * - 2
      - Back-to-back 2-leaf builds flip a status toggle twice within 4.4 ns, so the ring side at 10 ns misses the
        second flip and shows drain for good. A copy taken while the core updates the build count reads 0x0FF to
@@ -76,7 +78,7 @@ timing, crossing and static drop checks are planned until their runs land.
      - Channels of 18 um and islands of 51.44 um, the list B and node islands abutted on their pinless sides, and
        the regions written as formulas of the core width.
      - Floorplan check in CI, and ``signoff run --early`` with its tap rule on the placed database
-     - Planned.
+     - Floorplan check passes on runs 002 and 003. The early tap rule passed on run 002.
    * - 7
      - The outline used the SRAMs' Liberty area (8,256 um\ :sup:`2`) instead of their footprints
        (8,427 um\ :sup:`2`) and came out at 53.6%. The radius rule selects R = 5, while the floorplan and the
@@ -86,7 +88,7 @@ timing, crossing and static drop checks are planned until their runs land.
        is given for R = 3, 4 and 5. The radius was set to 5 from the first synthesis.
      - Synthesis run 001 (the counts at R = 3, 4 and 5 and the radius chosen), the outline at RTL freeze, and the
        utilization in the floorplan check
-     - Synthesis run 001 done. Outline and floorplan check planned.
+     - Synthesis run 001 done. Outline fixed at RTL freeze (run 003). Floorplan check passes.
    * - 8
      - A 2-leaf build right after a 512-leaf build waits about 510 cycles behind the older drain, and its passes
        would write ``u_node_low`` while the drain reads it. The per-build bound of 31 cycles (R = 4) fails.
@@ -95,7 +97,7 @@ timing, crossing and static drop checks are planned until their runs land.
        of the TLAST beat and the previous build's last node beat.
      - ``+test=workload`` with a 2-leaf build after a 512-leaf build, which checks the bound itself, and the
        sign-off goal ``pass_bound_excess_cycles``
-     - Bench run passes. Sign-off goal check not yet run.
+     - Bench run passes. Sign-off goal check planned.
    * - 9
      - The drain's read loop is four beats deep. With a two-entry skid buffer, ``node_tready`` low for three cycles
        loses record 7 while records 5 and 6 fill the output register and the skid.
@@ -109,7 +111,8 @@ timing, crossing and static drop checks are planned until their runs land.
      - The arriving cluster's minimum over its R predecessors, up to three 34-bit compare-selects at R = 5, was put
        into the single slot-update cycle.
      - medium
-     - A stage of its own, with the predecessor candidates delayed to match, giving L = 2R + 11.
+     - A stage of its own, with the predecessor candidates delayed to match. With the list select's own register,
+       L = 2R + 12.
      - Sign-off setup timing at SS, and every bench run failing a build over its pass bound
      - Bench runs pass. Sign-off timing planned.
    * - 11
@@ -126,7 +129,7 @@ timing, crossing and static drop checks are planned until their runs land.
      - The project's own simulations use an SRAM model whose writes replace the word.
      - The SRAM model test with a word written twice, every bench run using that model, and the four-state and
        scan shift simulations running with it
-     - SRAM model test and bench runs pass. Four-state and scan shift simulations planned.
+     - Passes.
    * - 13
      - What a short or long build does to the streams is undefined. A 513-leaf build arrives with TLAST, and a
        1-leaf build has no record, so no beat can carry ``node_tlast``.
@@ -149,17 +152,19 @@ timing, crossing and static drop checks are planned until their runs land.
      - medium
      - The held word is left out of the core reset. After a core reset the acknowledge is held low and nothing is
        loaded for 48 core cycles.
-     - The crossings check. ``+test=core_reset`` passes, but none of its resets is aimed at a handshake.
-     - No aimed run. Crossings check planned.
+     - ``+test=core_reset`` (34 core resets swept across a status handshake, with the whole status word read after
+       each), and the crossings check
+     - Bench run passes. Crossings check planned.
    * - 16
      - ``clear_errors`` could erase an error that was never read, one arriving between capture and update, and
        whether it acted once or as a level was open.
      - medium
      - ``clear_errors`` acts once, on an update, and clears only the error bits that the last capture loaded as 1.
        An event in the same cycle wins.
-     - ``+test=errors`` (a long-build error arriving between the capture and the update survives the clear). No
-       run aims at an event in the same cycle as the update.
-     - Bench run passes. Same-cycle case not aimed at.
+     - ``+test=errors`` (a long-build error arriving between the capture and the update survives the clear, and a
+       short-build event meets a clearing update on every phase of the status copy period and survives where they
+       meet)
+     - Passes.
    * - 17
      - The drain counted a record as held until the edge that delivers it. Its four records then limit the
        four-cycle read loop to four records in five cycles, so a 512-leaf build drains in about 640 cycles instead
@@ -167,8 +172,9 @@ timing, crossing and static drop checks are planned until their runs land.
      - medium
      - A record delivered in the same cycle counts as gone, so a read can be issued with four records held when one
        of them leaves.
-     - No run measures the node stream's rate yet, because ``build_cycles`` stops at each build's first node beat.
-     - Not covered.
+     - Every bench run without ``node_tready`` stalls, which checks that each record after a build's first follows
+       its predecessor in the next cycle
+     - Passes.
    * - 18
      - ``node_tready`` arrives 445 ps into the cycle and fed the build counter and the drain's read index through
        their increments, failing setup by 62 ps at SS without wires.

@@ -61,8 +61,8 @@ wide, and nothing times out.
 Identical boxes are the worst case. All distances are then equal, so position 0 chooses 1, position 1 chooses 0, and
 every later position chooses a lower position that has chosen another. Each pass merges only positions 0 and 1, and
 a build of n leaves takes n-1 passes. With the pass time given below, such a build spends
-``n(n+1)/2 - 1 + (n-1)(2R+11)`` cycles in its passes. For 512 leaves at R = 5 that is 142,058 cycles, or about
-126 us.
+``n(n+1)/2 - 1 + (n-1)(2R+12)`` cycles in its passes. For 512 leaves at R = 5 that is 142,569 cycles, or about
+127 us.
 
 Units and pipeline
 ==================
@@ -136,65 +136,75 @@ register takes position p.
      - 1
      - 1
    * - 2
+     - Pass read register beside the distance array, after the list A/B select
+     - 2
+     - 2
+     - 2
+   * - 3
      - Merged boxes with the R predecessors, and their extents
-     - 2
-     - 2
-     - 2
-   * - 3, 4
+     - 3
+     - 3
+     - 3
+   * - 4, 5
      - Products, two balanced stages
-     - 3, 4
-     - 3, 4
-     - 3, 4
-   * - 5
-     - Sum of products, distances valid
-     - 5
-     - 5
-     - 5
+     - 4, 5
+     - 4, 5
+     - 4, 5
    * - 6
-     - Running minimum stage M: the arriving cluster's minimum over its predecessors
+     - Sum of products, distances valid
      - 6
      - 6
      - 6
    * - 7
+     - Running minimum stage M: the arriving cluster's minimum over its predecessors
+     - 7
+     - 7
+     - 7
+   * - 8
      - Running minimum stage U: position p enters slot 0
-     - 7
-     - 7
-     - 7
-   * - 7+2R
-     - Position p reaches slot 2R, and the neighbours of p to p+R are final
-     - 13
-     - 15
-     - 17
+     - 8
+     - 8
+     - 8
    * - 8+2R
-     - Pair decision
+     - Position p reaches slot 2R, and the neighbours of p to p+R are final
      - 14
      - 16
      - 18
    * - 9+2R
-     - Compactor output: merged box, list and node write requests
+     - Pair decision
      - 15
      - 17
      - 19
    * - 10+2R
-     - Write register in ``bank_port``
+     - Compactor output: merged box, list and node write requests
      - 16
      - 18
      - 20
    * - 11+2R
-     - Destination bank samples the write (L)
+     - Write register in ``bank_port``
      - 17
      - 19
      - 21
+   * - 12+2R
+     - Destination bank samples the write (L)
+     - 18
+     - 20
+     - 22
    * -
      - Specification bound on L, 2R+13
      - 19
      - 21
      - 23
 
-So L = 2R+11. The controller starts the next pass when the compactor flags the record of the last position, and the
+So L = 2R+12. The controller starts the next pass when the compactor flags the record of the last position, and the
 next pass's first read address is sampled on the edge after the last write. A pass over n clusters therefore takes
-``n + 2R + 11`` cycles from its first read to the next pass's first read, against the specification's bound of
+``n + 2R + 12`` cycles from its first read to the next pass's first read, against the specification's bound of
 ``n + 2R + 13`` (n + 23 at R = 5).
+
+The read registers stand in the island channels, the list A one at the west edge, far from the distance units. The
+list A/B select therefore has a register of its own beside the distance array, which keeps the select's fan-out and
+the long buses from the channels out of the extent stage at the cost of one cycle for each pass. The run record of
+placement run 003 (Scan stitching and the list select's own register) gives the path that led to it.
 
 Each slot's minimum update is a single 34-bit compare and select back into the slot register. A later candidate
 replaces the held one only when it is strictly smaller, because candidates reach a slot in increasing position order.
@@ -399,15 +409,18 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_enable`` is 1 and bot
 Scan
 ====
 
-Scan replaces every flop with an ASAP7 scan flop after the floorplan, and the flow stitches the chains after global
-placement. In the RTL ``scan_out`` is tied low and ``scan_in`` is unread. The package sets ``SCAN_CHAINS`` to 10.
-Chains 0 to 8 hold the ``core_clk`` flops and chain 9 holds the ``ring_clk`` flops, so no chain mixes clocks. Each
-chain holds at most 1,000 flops and is ordered by placement. No chain ends on a synchronizer's first stage, because
-that flop's output would then also drive ``scan_out``, and a first stage must feed only its second stage. The SRAMs
-are not on any chain.
+Scan replaces every flop with an ASAP7 scan flop after the floorplan. The place stage stitches the chains after
+global placement, before the ports are buffered and the cells legalized. In the RTL ``scan_out`` is tied low and
+``scan_in`` is unread. The package sets ``SCAN_CHAINS`` to 10. Chains 0 to 8 hold the ``core_clk`` flops and chain 9
+holds the ``ring_clk`` flops, so no chain mixes clocks. The core flops are cut into nine stripes of equal count from
+west to east, and each chain is ordered by placement within its stripe. Each chain holds at most 1,000 flops.
 
-Synthesis run 001 gives 6,000 flops at R = 5. The ring domain holds about 95 of them, so about 5,900 core flops give
-chains of about 660 flops. A full load of the longest chain then takes about 660 cycles, or 6.6 us at 100 MHz.
+Every chain ends on a flop with a reset, so ``scan_out`` is known after reset in ``func`` mode. A chain never ends on
+a synchronizer's first stage, because that flop's output would then also drive ``scan_out``, and a first stage must
+feed only its second stage. The SRAMs are not on any chain.
+
+At the frozen RTL the placement of run 003 gives nine ``core_clk`` chains of 666 to 670 flops and a ``ring_clk``
+chain of 95. A full load of the longest chain takes 670 cycles, or 6.7 us at 100 MHz.
 
 Floorplan
 =========
@@ -439,8 +452,8 @@ or south edge. The list B and node islands abut on their pinless sides, so no sl
 
 The keep-out is a 24 x 24 um square for the cluster's process and thermal monitor, centred at half the core height
 and at 0.4 W from the west edge. It is a hard placement blockage with routing blockages on M1 to M5, the power grid
-included, and the buses of the window cross it on M6 and M7. At the width derived below from synthesis run 001
-(W = 238.4 um) it spans x 83.3 to 107.3 um, inside a central region 84.0 um wide.
+included, and the buses of the window cross it on M6 and M7. At the frozen core width given below it spans x 84.92
+to 108.92 um from the core's west edge, inside the central region.
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +476,7 @@ included, and the buses of the window cross it on M6 and M7. At the width derive
      - M5 and M7
 
 East and west pins avoid M1 to M4 behind a column, because the macros block those layers. The floorplan script finds
-macros and pins by query, and the first trial placement confirms these regions or moves them.
+macros and pins by query, and the floorplan check holds every placed design to these regions.
 
 Power grid
 ----------
@@ -523,41 +536,49 @@ The counts below are standard cells of the mapped netlist before scan insertion,
      - 6,175 um\ :sup:`2`
 
 R = 5 comes nearest, at 852 cells over the estimate, so ``WINDOW_RADIUS`` is 5. One radius step adds about 8,100
-cells. The planning estimate of 26,000 cells at R = 4 was low by a factor of
-1.6, mostly in the distance array, and the planned size in these documents is now the measured one. Hold repair,
-taps and the clock tree come on top.
+cells. The planning estimate of 26,000 cells at R = 4 was low by a factor of 1.6, mostly in the distance array, and
+the planned size in these documents is now the measured one.
+
+The list select's own register (section Latency) came later. At the frozen RTL, synthesis gives 55,915 cells
+(run 003), up from 50,739 before that register, because ABC mapped more cells. The sign-off size check allows at
+most 150,000. Hold repair, taps and the clock tree come on top.
 
 Outline
 -------
 
 The core area is the standard-cell area after scan insertion plus the SRAM footprints, divided by the 53%
-utilization. The outline is a 2:1 rectangle with its long side east-west. It is fixed at RTL freeze from the
-scan-inserted netlist and the LEF footprints, so the figures below, from synthesis run 001 at R = 5, show the
-derivation and are not yet the outline.
+utilization. The outline is a 2:1 rectangle with its long side east-west. It was fixed when the RTL was frozen at
+commit 6f2c093 (R = 5), from that RTL's synthesized netlist and the LEF footprints, and run 003 was the first
+placement on it. The flow takes it from ``CORE_WIDTH`` and ``CORE_HEIGHT`` in the Makefile, so later netlists do not
+move it.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
-     - R = 5, synthesis run 001
+     - Frozen RTL, R = 5
    * - Standard-cell area before scan
-     - 6,175 um\ :sup:`2`
-   * - Scan flops, 6,000 x (1.35 - 1.08) x 0.27 um
-     - 437 um\ :sup:`2`
+     - 6,692.6 um\ :sup:`2`
+   * - Scan flops, 6,110 x (1.35 - 1.08) x 0.27 um
+     - 445.4 um\ :sup:`2`
+   * - Standard-cell area after scan
+     - 7,138.1 um\ :sup:`2`
    * - SRAM footprints, 6 x 16.72 x 84 um
-     - 8,427 um\ :sup:`2`
-   * - Core area, (6,612 + 8,427) / 0.53
-     - 28,376 um\ :sup:`2`
+     - 8,426.9 um\ :sup:`2`
+   * - Core area, (7,138.1 + 8,426.9) / 0.53
+     - 29,367.9 um\ :sup:`2`
    * - Core width W x height
-     - 238.4 x 119.1 um
+     - 242.298 x 121.230 um
+   * - Die, with a 2.16 um margin for the pins
+     - 246.618 x 125.550 um
    * - Central region width, W - 154.32 um
-     - 84.0 um
+     - 87.98 um
 
 Each flop is counted at the area of its scan twin (``SDFHx1`` in place of ``DFFHQNx1``), because scan replacement
 follows the floorplan. The SRAMs' Liberty area (8,256 um\ :sup:`2`) is not used, because the footprint is what
 occupies the core. The floorplan script computes the same figures from the netlist it reads, rounding the height to
-whole rows.
+whole rows and the width up to whole sites.
 
 Hold at the SRAM inputs
 -----------------------
@@ -590,8 +611,8 @@ recorded in the run records before and after the recovery.
 Throughput
 ==========
 
-The leaf stream takes one beat per cycle, so a build of n leaves loads in n cycles. A pass over n clusters takes
-``n + 2R + 11`` cycles, and the node stream sends one record per cycle while ``node_tready`` is high. The next build
+The leaf stream takes one beat per cycle, so a build of n leaves loads in n cycles. Each pass takes the time derived
+in section Latency, and the node stream sends one record per cycle while ``node_tready`` is high. The next build
 loads while the previous one drains, and its passes start once the drain has issued the read of the previous build's
 last record.
 
@@ -601,20 +622,40 @@ defined in the interface specification, section Throughput figures. They are hel
    build_cycles - pass_clusters - passes * (2 * window_radius + 13) - 8 * builds <= 0
 
 The bound allows the specification's 2R+13 cycles of latency for each pass, and eight cycles for each build to cover
-the load tail and the drain head. The design needs two cycles less for each pass. The bench also fails any single
+the load tail and the drain head. The design needs one cycle less for each pass. The bench also fails any single
 build over its own share of the bound, with eight cycles of slack in the runs that stall the streams at random. A
-2-leaf build, for example, takes one pass of 2 + 2R + 11 cycles and may take 2 + 2R + 13 + 8 cycles in all (33 at
+2-leaf build, for example, takes one pass of 2 + 2R + 12 cycles and may take 2 + 2R + 13 + 8 cycles in all (33 at
 R = 5). Sign-off holds the workload's figure as the goal ``pass_bound_excess_cycles``.
+
+At R = 5 the workload run on the RTL prints these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - Figure
+     - Workload run
+   * - ``build_cycles``
+     - 10,899
+   * - ``pass_clusters``
+     - 8,329
+   * - ``passes``
+     - 115
+   * - ``builds``
+     - 8
+   * - Left side of the bound
+     - -139
 
 Verification
 ============
 
 The testbench is self-checking. It reads the case files of the radius set in the package and compares every node
 beat with the reference model's. Throughout every run it checks that ``leaf_tready`` and ``node_tvalid`` are low while
-the core is in reset, that a stalled node beat holds, that the ring outputs are low while the ring side is in reset,
-and that each ring signal passes exactly one register stage. Every run starts with both resets at power-on, offers
-its builds back to back so that the next build loads while the previous one drains, and reads the status over the
-ring afterwards. The eleven runs below are those of the sign-off bench, named by their plusargs.
+the core is in reset, that a stalled node beat holds, that ``node_tdata`` and ``node_tlast`` hold while
+``node_tvalid`` is low, that the ring outputs are low while the ring side is in reset, and that each ring signal
+passes exactly one register stage. Every run starts with both resets at power-on, offers its builds back to back so
+that the next build loads while the previous one drains, and reads the status over the ring afterwards. The eleven
+runs below are those of the sign-off bench, named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -630,7 +671,8 @@ ring afterwards. The eleven runs below are those of the sign-off bench, named by
      - Identical boxes, one merge per pass (a 128-leaf build, then builds of 12 points and 9 full-range boxes)
    * - ``+test=errors``
      - Builds of 1, 513, 4, 1, 2, 1,030 and 16 leaves, each alone with its status read and cleared, then a short
-       error cleared while a long build ends between the capture and the update, then all of them back to back
+       error cleared while a long build ends between the capture and the update, then six short-build events
+       against clearing updates, one on every phase of the status copy period, then all of them back to back
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Eight builds of random size from 2 to 512, with gaps of 1 to 4 cycles in ``leaf_tvalid``, ignored leaf bits
        set at random in every other build, and ``node_tready`` stalls of 1 to 4 and of 5 to 40 cycles, in idle
@@ -640,7 +682,8 @@ ring afterwards. The eleven runs below are those of the sign-off bench, named by
        then low for 1,000 cycles, and ``start`` set again for the builds behind it
    * - ``+test=core_reset``
      - A core reset alone mid-load, mid-pass and mid-drain of a 256-leaf build with the next build queued, a new
-       build offered from inside the reset and accepted within 16 cycles of its end, and ``core_reset`` read after
+       build offered from inside the reset and accepted within 16 cycles of its end, then 34 core resets swept
+       2 core cycles apart across a status handshake, with ``core_reset`` and the rest of the status read after
        each reset
    * - ``+test=ring_reset``
      - A ring reset alone mid-build with capture, shift and update inside it, mid-shift, and while idle with no
@@ -655,16 +698,21 @@ ring afterwards. The eleven runs below are those of the sign-off bench, named by
    * - SRAM model test
      - The project's model of ``fakeram_256x128``, a word written twice included (Icarus)
    * - Four-state reset simulation
-     - No control output is unknown after reset (Icarus)
+     - No control or scan output is unknown after reset, and a 4-leaf build completes after it (Icarus, on the RTL).
+       A copy of the RTL with one reset removed must fail it.
    * - Scan shift simulation
-     - A pattern shifted through every chain
+     - A pattern shifted through every chain of the placed netlist (Icarus)
    * - Floorplan check in CI
-     - Utilization, keep-out, pin sides and layers, macro orientation, rows beside macros, chains and routing layers
+     - Utilization, keep-out, pin sides and layers, macro orientation, rows beside macros, chains and routing layers.
+       A rotated macro and a cell moved into the keep-out must fail it.
 
 The bench runs pass on the RTL at R = 5, and the SRAM model test passes. Every run without ``node_tready`` stalls
 checks that each record after the first follows its predecessor in the next cycle, so the node stream's rate of one
-beat per cycle is measured. The floorplan check passes on the placed design of run 002. The four-state reset
-simulation and the scan shift simulation are planned and not yet in the repository.
+beat per cycle is measured. The four-state reset simulation passes its 18 checks on the RTL and fails on the copy
+with a reset removed. The scan shift simulation passes on all ten chains of the placed netlist of run 003. The
+floorplan check passes on the placed designs of runs 002 and 003 and fails on both of its fault cases. Timing at SS
+and FF after the clock tree, the crossings check on the final netlist, static drop and the sign-off goals are
+planned.
 
 The mutant draw of the sign-off command is caught in full but for one mutant, which holds the compactor's clock-gate
 enable on. No port can show it. The compactor's gate shares its enable with the datapath's, both close one edge

@@ -51,7 +51,7 @@ stitch moved enough cells to expose it. The select now lands in a register besid
 
 The worst paths left start at x1 flops that drive long nets (``pass_read_cluster`` into five units, the node output
 register's load enable from ``node_tready``). No timing repair runs before the clock tree, and those are left to
-the repair after it. The scan shift simulation passed on all ten chains of this placement (nine of 654 to 658 flops
+the repair after it. The scan shift simulation passed on all ten chains of this placement (nine of 666 to 670 flops
 on ``core_clk`` and one of 95 on ``ring_clk``).
 
 This RTL is frozen. The outline was derived from its scan-inserted netlist (7,138 um2 of cells at scan-flop area

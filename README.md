@@ -26,10 +26,10 @@ Figures come from commit 6f2c093 (run 003) unless the row names another run, and
 | Cells | about 50,000 | 55,915 synthesized at R = 5 (50,739 before the list select's register) | runs 001, 003 | met |
 | Window radius | 3 to 5, nearest the size | 5 | run 001 | met |
 | Pass bound | excess <= 0 | -139 cycles on the workload run | bench `+test=workload` | met |
-| Outline | 2:1, 53% utilization | 242.298 x 121.230 um core, 2:1, 53% of the scan-inserted netlist plus SRAM footprints; 52% after placement | run 003 | met |
+| Outline | 2:1, 53% utilization | 242.298 x 121.230 um core, 2:1, 53% of the scan-inserted netlist plus SRAM footprints; 53.7% after placement | run 003 | met |
 | Keep-out | 24 x 24 um at mid-height, 0.4 W | no cell, no M1-M5 shape inside | floorplan check, run 003 | met at placement |
 | Layers | M1-M7 signals, M8-M9 supply | set in the flow, supply pins on M9 | floorplan check, run 003 | met at placement |
-| Full scan | every flop a scan flop | 6,110 scan flops in ten chains (nine of 654 to 658 on `core_clk`, one of 95 on `ring_clk`), scan shift simulation passes | run 003 | met at placement |
+| Full scan | every flop a scan flop | 6,110 scan flops in ten chains (nine of 666 to 670 on `core_clk`, one of 95 on `ring_clk`), scan shift simulation passes | run 003 | met at placement |
 | Clock gating | gated units | 5 ICG gates | run 001 | met in the netlist |
 | Static IR drop | 3% per rail | not run | | open |
 | Vt mix | SLVT <= 28%, RVT >= 35% | not measured after placement | | open |
