@@ -30,7 +30,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth synth-timing floorplan place scan-shift ci ci-flow check-floorplan check-floorplan-faults early clean FORCE
+.PHONY: synth synth-timing floorplan place scan-shift vt-mix vt-mix-fault ci ci-flow check-floorplan check-floorplan-faults early clean FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan.odb
@@ -92,7 +92,23 @@ early: $(BUILD)/place.odb
 scan-shift: $(BUILD)/place.odb
 	bash scripts/scan_shift_sim $(BUILD)/place.v $(BUILD)/scan_chains.txt $(BUILD)/scan_shift
 
-ci-flow: check-floorplan check-floorplan-faults early scan-shift
+# Count the cells by threshold voltage, with TT leakage, and hold the mix to its limits
+VT_DB ?= $(BUILD)/place.odb
+vt-mix: $(VT_DB)
+	@mkdir -p $(REPORTS)
+	CHECK_DB=$(VT_DB) VT_REPORT=$(REPORTS)/vt_$(basename $(notdir $(VT_DB))).rpt \
+	  $(OPENROAD) -log $(LOGS)/vt_mix.log scripts/vt_report.tcl
+
+# Show that the mix check fails on a copy with thousands of cells swapped to SLVT
+vt-mix-fault: $(BUILD)/place.odb
+	@mkdir -p $(BUILD)/faults
+	CHECK_DB=$(BUILD)/place.odb FAULT_DB=$(BUILD)/faults/vt_mix.odb $(OPENROAD) -log $(LOGS)/fault_vt_mix.log tests/vt_mix_faults.tcl
+	@if CHECK_DB=$(BUILD)/faults/vt_mix.odb $(OPENROAD) -log $(LOGS)/check_vt_mix_fault.log scripts/vt_report.tcl >/dev/null; then \
+	  echo "The Vt mix check passed the swapped copy"; exit 1; \
+	fi
+	@grep "^FAIL" $(LOGS)/check_vt_mix_fault.log
+
+ci-flow: check-floorplan check-floorplan-faults early scan-shift vt-mix vt-mix-fault
 
 # Run every CI check
 ci:
