@@ -30,11 +30,14 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth synth-timing floorplan place scan-shift vt-mix vt-mix-fault ci ci-flow check-floorplan check-floorplan-faults early clean FORCE
+.PHONY: synth synth-timing floorplan place cts route finish signoff scan-shift vt-mix vt-mix-fault ci ci-flow check-floorplan check-floorplan-faults early clean FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final/$(DESIGN).gds
 
 # Rewrite a stage's stamp only when the content of its inputs or settings changes
 define stamp
@@ -52,6 +55,15 @@ $(STAMPS)/floorplan.hash: FORCE
 $(STAMPS)/place.hash: FORCE
 	$(call stamp,flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl $(SDC) $(FUNC_SDC),$(FUNC_SDC) $(THREADS))
 
+$(STAMPS)/cts.hash: FORCE
+	$(call stamp,flow/cts.tcl $(SDC),$(FUNC_SDC) $(THREADS))
+
+$(STAMPS)/route.hash: FORCE
+	$(call stamp,flow/route.tcl $(SDC),$(FUNC_SDC) $(THREADS))
+
+$(STAMPS)/finish.hash: FORCE
+	$(call stamp,flow/finish.tcl,$(THREADS))
+
 # Synthesize
 $(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.hash
 	@mkdir -p $(LOGS) $(@D)
@@ -66,6 +78,21 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.hash $(NETLIST)
 $(BUILD)/place.odb: $(STAMPS)/place.hash $(BUILD)/floorplan.odb
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
+
+# Build the clock trees and repair timing at SS and FF, restarting from the placement
+$(BUILD)/cts.odb: $(STAMPS)/cts.hash $(BUILD)/place.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
+
+# Route, restarting from the clock trees
+$(BUILD)/route.odb: $(STAMPS)/route.hash $(BUILD)/cts.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
+
+# Fill, write the final database, netlist and GDS, restarting from the routed database
+$(BUILD)/final/$(DESIGN).gds: $(STAMPS)/finish.hash $(BUILD)/route.odb
+	@mkdir -p $(LOGS) $(REPORTS) $(@D)
+	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
 
 # Hold the placed design to the floorplan targets
 check-floorplan: $(BUILD)/place.odb
@@ -109,6 +136,10 @@ vt-mix-fault: $(BUILD)/place.odb
 	@grep "^FAIL" $(LOGS)/check_vt_mix_fault.log
 
 ci-flow: check-floorplan check-floorplan-faults early scan-shift vt-mix vt-mix-fault
+
+# Rebuild to GDS and run the sign-off command and the project's own checks
+signoff: $(BUILD)/final/$(DESIGN).gds
+	THREADS=$(THREADS) bash scripts/signoff.sh
 
 # Run every CI check
 ci:

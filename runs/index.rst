@@ -46,3 +46,21 @@ area without the SRAMs.
      - 0 (estimate)
      - n/a
      - 7,138
+   * - :doc:`004_clock_trees`
+     - 6f2c093
+     - clock trees with repair at SS and FF
+     - -24.7
+     - -35.3
+     - +5.2 (FF)
+     - n/a
+     - n/a
+     - 7,652
+   * - :doc:`005_global_route`
+     - 6f2c093
+     - global route with repair at SS and FF
+     - +4.7
+     - 0
+     - +10.0 (FF)
+     - 0
+     - n/a
+     - n/a
