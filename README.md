@@ -9,18 +9,19 @@ The block is one flat hard macro on ASAP7 with six `fakeram_256x128` SRAMs, aime
 
 ![Placed layout, run 003](runs/images/003_place.png)
 
-The design is not signed off. It has been synthesized, floorplanned, placed and scan-stitched at full size. The RTL
-is frozen at commit 6f2c093, with the outline fixed from it. The clock trees, routing, GDS and the full sign-off run
-are still open.
+The design is not signed off. It has been synthesized, floorplanned, placed, scan-stitched, given its clock trees and
+routed globally at full size, with setup and hold met at SS and FF on global-route estimates (run 005). The RTL is
+frozen at commit 6f2c093, with the outline fixed from it. Detailed routing, the GDS and the full sign-off run are
+still open.
 
 ## Targets and results
 
-Figures come from commit 6f2c093 (run 003) unless the row names another run, and from the bench and sign-off checks at that commit.
+Figures come from the RTL at commit 6f2c093 (runs 003 to 005) unless the row names another run, and from the bench and sign-off checks at that commit.
 
 | Target | Specification | Measured | Where | Status |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 889 ps, setup slack >= 0 | -22.0 ps WNS, -669 ps TNS after placement, ideal clock | run 003 | open |
-| Hold at FF | >= 0 | not run | | open |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 889 ps, setup slack >= 0 | +4.7 ps WNS after global routing and repair, propagated clocks (estimate: global-route parasitics) | run 005 | open until sign-off |
+| Hold at FF | >= 0 | +10.0 ps after global routing and repair, 1,767 hold buffers (estimate) | runs 004, 005 | open until sign-off |
 | Ring clock | 10 ns | met after placement | run 003 | open until sign-off |
 | Leaf, node and ring port budgets | 355, 445 and 4,500 ps | in the constraints, held by `signoff --early` (sdc 21 of 21) | run 003 | open until sign-off |
 | Cells | about 50,000 | 55,915 synthesized at R = 5 (50,739 before the list select's register) | runs 001, 003 | met |
@@ -32,7 +33,7 @@ Figures come from commit 6f2c093 (run 003) unless the row names another run, and
 | Full scan | every flop a scan flop | 6,110 scan flops in ten chains (nine of 666 to 670 on `core_clk`, one of 95 on `ring_clk`), scan shift simulation passes | run 003 | met at placement |
 | Clock gating | gated units | 5 ICG gates | run 001 | met in the netlist |
 | Static IR drop | 3% per rail | not run | | open |
-| Vt mix | SLVT <= 28%, RVT >= 35% | not measured after placement | | open |
+| Vt mix | SLVT <= 28%, RVT >= 35% | 15.7% SLVT, 77.7% RVT after placement; SLVT is 90% of the 83.6 uW TT leakage | `make vt-mix`, run 003 | met at placement; recovery open |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `signoff --only mutants` | met |
 | Coverage | 90% of lines and branches | 100% and 98.9% | `signoff --only coverage` | met |
 
@@ -45,8 +46,12 @@ for the `func` and `shift` modes, synthesis, the floorplan with its power grid, 
 Also closed: scan stitching by placement with the scan shift simulation, the four-state reset simulation on the RTL,
 and the RTL freeze with its outline.
 
-Open: the clock trees, routing, the GDS, the full sign-off run in both modes at SS and FF, static IR drop, leakage
-recovery to the Vt mix and the hand-off views. A survivor of the mutant draw (the compactor's clock-gate enable stuck on) only
+Also done but not signed off: the clock trees with the SRAM clock advance (run 004) and global routing with its
+repair (run 005), and the scripts for detailed routing, finishing, the GDS and `make signoff`.
+
+Open: detailed routing and the GDS on the frozen design, the full sign-off run in both modes at SS and FF with its
+pending list, static IR drop, the clock skew at port registers (234 ps across the core tree in run 004 against
+sign-off's 30 ps window around the mean), leakage recovery and the hand-off views. A survivor of the mutant draw (the compactor's clock-gate enable stuck on) only
 costs power and cannot be seen at any port; the testbench section of the plan gives the argument.
 
 ## Using the repository
@@ -57,10 +62,12 @@ from `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`) and never copied.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and case checks, SRAM model test, four-state reset simulation and its fault case, the flow through placement with the floorplan check and its fault cases, the scan shift simulation, `signoff --early` on the placed database, and `signoff --only lock,design,bench,coverage,mutants` |
-| `make synth`, `make floorplan`, `make place` | One flow stage each, restarting from the previous stage's database under `build/roach_ploc/`; a stage reruns when the content of its inputs changes |
+| `make ci` | The test command: model and case checks, SRAM model test, four-state reset simulation and its fault case, the flow through placement with the floorplan check and its fault cases, the scan shift simulation, the Vt mix check and its fault case, `signoff --early` on the placed database, and `signoff --only lock,design,bench,coverage,mutants` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | One flow stage each, restarting from the previous stage's database under `build/roach_ploc/`; a stage reruns when the content of its inputs changes |
 | `make synth-timing` | SS timing of the synthesized netlist with no wires |
 | `make scan-shift` | The scan shift simulation through every chain of the placed netlist |
+| `make vt-mix` | Cell counts by Vt with TT leakage, held to the Vt mix (`VT_DB=` picks the database) |
+| `make signoff` | Rebuilds to GDS, then runs the sign-off command and the project's own checks on the final layout |
 | `signoff run signoff/roach_ploc.toml --only bench` | The testbench's eleven runs on the RTL |
 
 | Folder | Contents |
