@@ -121,7 +121,9 @@ the final netlist, static drop and the sign-off goals are planned until their ru
      - medium
      - The clock tree places the SRAM clock pins about 30 ps ahead of the bank registers.
      - Sign-off hold timing at FF, and the hold-buffer count in the clock-tree run record
-     - Planned.
+     - Clock-tree run 004: the SRAM clocks lead their channel registers by 16 to 40 ps at SS, hold at the bank
+       inputs is met at FF with placement parasitics, and 1,767 hold buffers were inserted in all. Sign-off hold at
+       FF planned.
    * - 12
      - The kit's behavioural SRAM model ORs each write into the old word, so a bank written twice holds corrupt data
        in the project's own simulations.

@@ -19,7 +19,7 @@ area without the SRAMs.
      - Overflow
      - DRC
      - Area (um2)
-   * - :doc:`001_first_synthesis`
+   * - `001 <001_first_synthesis.rst>`_
      - 7a9b165
      - synthesis, R = 4
      - -62
@@ -28,7 +28,7 @@ area without the SRAMs.
      - n/a
      - n/a
      - 5,220
-   * - :doc:`002_first_placement`
+   * - `002 <002_first_placement.rst>`_
      - 5cdd82c
      - detailed placement, R = 5
      - -28.4
@@ -37,7 +37,7 @@ area without the SRAMs.
      - 0 (estimate)
      - n/a
      - 6,965
-   * - :doc:`003_scan_and_list_select`
+   * - `003 <003_scan_and_list_select.rst>`_
      - 6f2c093
      - detailed placement with scan chains
      - -22.0
@@ -46,7 +46,7 @@ area without the SRAMs.
      - 0 (estimate)
      - n/a
      - 7,138
-   * - :doc:`004_clock_trees`
+   * - `004 <004_clock_trees.rst>`_
      - 6f2c093
      - clock trees with repair at SS and FF
      - -24.7
@@ -55,7 +55,7 @@ area without the SRAMs.
      - n/a
      - n/a
      - 7,652
-   * - :doc:`005_global_route`
+   * - `005 <005_global_route.rst>`_
      - 6f2c093
      - global route with repair at SS and FF
      - +4.7
