@@ -12,8 +12,8 @@ read_db $results/route.odb
 set block [ord::get_db_block]
 
 # Fill every row
-# The placer fills each row with the fillers of its neighbours' threshold voltage, so all three
-# flavours are given. Plain fillers only, because decap cells placed after routing can break spacing
+# The placer fills each gap with fillers of the implant of the cells beside it, so all three
+# threshold-voltage flavours are given. Plain fillers only, because decap cells placed after routing can break spacing
 # to the wires.
 set fillers {}
 set physical {}

@@ -64,3 +64,12 @@ area without the SRAMs.
      - 0
      - n/a
      - n/a
+   * - `006 <006_detailed_route.rst>`_
+     - 6f2c093
+     - detailed route, database lost at the stage's end
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - n/a
