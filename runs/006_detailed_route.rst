@@ -1,6 +1,6 @@
-============================================
+=============================================
 006 Detailed routing, lost at the stage's end
-============================================
+=============================================
 
 The route stage of run 005 went on into detailed routing of the frozen design with ``detailed_route`` at 8 threads.
 The router converged to a clean layout in its fourth optimization pass::
