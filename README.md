@@ -10,9 +10,10 @@ The block is one flat hard macro on ASAP7 with six `fakeram_256x128` SRAMs, aime
 ![Placed layout, run 003](runs/images/003_place.png)
 
 The design is not signed off. It has been synthesized, floorplanned, placed, scan-stitched, given its clock trees and
-routed globally at full size, with setup and hold met at SS and FF on global-route estimates (run 005). The RTL is
-frozen at commit 6f2c093, with the outline fixed from it. Detailed routing, the GDS and the full sign-off run are
-still open.
+routed globally at full size, with setup and hold met at SS and FF on global-route estimates (run 005). Detailed
+routing reached 0 router violations in an hour, but the stage failed on its script's last lines and its database was
+lost (run 006), so it must be run again. The RTL is frozen at commit 6f2c093, with the outline fixed from it. The GDS
+and the full sign-off run are still open.
 
 ## Targets and results
 
@@ -49,7 +50,7 @@ and the RTL freeze with its outline.
 Also done but not signed off: the clock trees with the SRAM clock advance (run 004) and global routing with its
 repair (run 005), and the scripts for detailed routing, finishing, the GDS and `make signoff`.
 
-Open: detailed routing and the GDS on the frozen design, the full sign-off run in both modes at SS and FF with its
+Open: a kept detailed route (run 006 lost its database) and the GDS on the frozen design, the full sign-off run in both modes at SS and FF with its
 pending list, static IR drop, the clock skew at port registers (234 ps across the core tree in run 004 against
 sign-off's 30 ps window around the mean), leakage recovery and the hand-off views. A survivor of the mutant draw (the compactor's clock-gate enable stuck on) only
 costs power and cannot be seen at any port; the testbench section of the plan gives the argument.
