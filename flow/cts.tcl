@@ -304,13 +304,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
 # Repair setup at SS and hold at both corners
-# The setup margin covers the choice of reference register, which moves with the final wires. The hold
-# margin covers the change to extracted wires at FF, where hold at the bank inputs fell by 11 ps and at
-# the leaf-port registers by 19 ps from this estimate, as the gated branches' latencies moved apart.
+# The setup margin covers the choice of reference register, which moves with the final wires, and the
+# hold margin the usual change to extracted wires at FF. The few paths that still miss hold once routed
+# have clocks that part at the root, and a 20 ps margin doubled the hold buffers without reaching them.
 set repair_start [clock seconds]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 20 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 puts "Timing repaired in [expr {[clock seconds] - $repair_start}] s, $hold_buffers hold buffers"
 

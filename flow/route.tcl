@@ -72,13 +72,12 @@ report_slack $reports/route_global_timing.rpt
 
 # Repair timing on global-route parasitics
 # The routed wires of the list banks' read select and buses into the distance array came out about
-# 40 ps slower at SS than their placement estimate. Hold keeps the clock-tree stage's margin, because
-# the global-route estimate reads hold at FF about as optimistically as the placement one.
+# 40 ps slower at SS than their placement estimate.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 20 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose
 tee -file $reports/route_global.rpt -append {global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt}

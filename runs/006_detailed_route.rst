@@ -39,3 +39,13 @@ no router violations after four passes, about an hour at 8 threads and a peak of
      - lost, stage to be rerun
    * - Timing on the routed wires
      - not run
+
+Hold margin trial
+=================
+
+Two complete trial runs of the clock-tree, route and finish stages on an earlier radius-4 placement (not the frozen
+design) compared a hold margin of 10 ps with 20 ps at both repair steps. Both routed with 0 violations and left the
+same five hold misses at FF on their own extraction (worst -9.4 ps, total -23.2 ps). These are paths whose clocks part
+at the root (the leaf-port registers fed from ``leaf_tlast`` and ``leaf_tvalid``, and two ``u_list_b_high`` write-data
+pins). The 20 ps margin took the hold buffers from 328 to 813 without reaching them, so the flow keeps 10 ps. A
+hold repair on the extracted wires of the routed design is planned instead, as an ECO stage.
