@@ -7,10 +7,10 @@ BUILD ?= build/$(DESIGN)
 FLOW_HOME ?= /opt/orfs/flow
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 FUNC_SDC ?= constraints/$(DESIGN).func.sdc
-# Outline frozen with the RTL at commit 6f2c093: 53% of the scan-inserted cells (7,138 um2) plus the SRAM
-# footprints (8,427 um2), 2:1 with the long side east-west
-CORE_WIDTH ?= 242.298
-CORE_HEIGHT ?= 121.230
+# Outline frozen with the RTL at commit 6f2c093: a 2:1 die, long side east-west, around a core of 53% of the
+# scan-inserted cells (7,138 um2) plus the SRAM footprints (8,427 um2)
+DIE_WIDTH ?= 248.940
+DIE_HEIGHT ?= 124.470
 SCAN_CHAINS ?= 10
 
 # Folders and inputs
@@ -21,13 +21,16 @@ RTL := design.json $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 
 # Tool environment
-export THREADS FLOW_HOME NETLIST FUNC_SDC CORE_WIDTH CORE_HEIGHT SCAN_CHAINS
+export THREADS FLOW_HOME NETLIST FUNC_SDC DIE_WIDTH DIE_HEIGHT SCAN_CHAINS
 export FLOW_DIR := $(CURDIR)/flow
 export RESULTS_DIR := $(BUILD)
 export REPORTS_DIR := $(REPORTS)
 export QT_QPA_PLATFORM := offscreen
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
+
+# Log a command's wall time and peak memory under a stage name
+timed = /usr/bin/time -a -o $(LOGS)/stage_times.txt -f "$(1) %e s %M kB"
 
 .DELETE_ON_ERROR:
 .PHONY: synth synth-timing floorplan place cts route eco finish signoff scan-shift scan-shift-fault vt-mix vt-mix-fault ci ci-flow check-floorplan check-floorplan-faults early clean FORCE
@@ -51,7 +54,7 @@ $(STAMPS)/synth.hash: FORCE
 	$(call stamp,flow/synth.tcl $(RTL),)
 
 $(STAMPS)/floorplan.hash: FORCE
-	$(call stamp,flow/floorplan.tcl flow/pdn.tcl $(SDC) $(FUNC_SDC),$(NETLIST) $(FUNC_SDC) $(CORE_WIDTH) $(CORE_HEIGHT) $(THREADS))
+	$(call stamp,flow/floorplan.tcl flow/pdn.tcl $(SDC) $(FUNC_SDC),$(NETLIST) $(FUNC_SDC) $(DIE_WIDTH) $(DIE_HEIGHT) $(THREADS))
 
 $(STAMPS)/place.hash: FORCE
 	$(call stamp,flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl $(SDC) $(FUNC_SDC),$(FUNC_SDC) $(THREADS))
@@ -71,39 +74,39 @@ $(STAMPS)/finish.hash: FORCE
 # Synthesize
 $(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.hash
 	@mkdir -p $(LOGS) $(@D)
-	SYNTH_OUT=$(@D) yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
+	SYNTH_OUT=$(@D) $(call timed,synth) yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
 
 # Floorplan, restarting from the netlist
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.hash $(NETLIST)
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(OPENROAD) -log $(LOGS)/floorplan.log flow/floorplan.tcl
+	$(call timed,floorplan) $(OPENROAD) -log $(LOGS)/floorplan.log flow/floorplan.tcl
 
 # Place, restarting from the floorplan
 $(BUILD)/place.odb: $(STAMPS)/place.hash $(BUILD)/floorplan.odb
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
+	$(call timed,place) $(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 
 # Build the clock trees and repair timing at SS and FF, restarting from the placement
 $(BUILD)/cts.odb: $(STAMPS)/cts.hash $(BUILD)/place.odb
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
+	$(call timed,cts) $(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
 
 # Route, restarting from the clock trees
 $(BUILD)/route.odb: $(STAMPS)/route.hash $(BUILD)/cts.odb
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
+	$(call timed,route) $(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
 # Repair timing on the extracted wires and route the changed nets, restarting from the routed database
 $(BUILD)/eco.odb: $(STAMPS)/eco.hash $(BUILD)/route.odb
 	@mkdir -p $(LOGS) $(REPORTS) $(BUILD)/eco
 	EXTRACT_DB=$(BUILD)/route.odb EXTRACT_SPEF=$(BUILD)/eco/route.spef \
-	  $(OPENROAD) -log $(LOGS)/eco_extract.log flow/extract.tcl
-	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
+	  $(call timed,eco_extract) $(OPENROAD) -log $(LOGS)/eco_extract.log flow/extract.tcl
+	$(call timed,eco) $(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
 
 # Fill, write the final database, netlist and GDS, restarting from the repaired database
 $(BUILD)/final/$(DESIGN).gds: $(STAMPS)/finish.hash $(BUILD)/eco.odb
 	@mkdir -p $(LOGS) $(REPORTS) $(@D)
-	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
+	$(call timed,finish) $(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
 
 # Hold the placed design to the floorplan targets
 check-floorplan: $(BUILD)/place.odb
@@ -112,7 +115,7 @@ check-floorplan: $(BUILD)/place.odb
 # Show that the check fails on each broken copy of the placed design
 check-floorplan-faults: $(BUILD)/place.odb
 	@mkdir -p $(BUILD)/faults
-	@for fault in rotate_macro cell_in_keepout wire_in_keepout; do \
+	@for fault in rotate_macro cell_in_keepout wire_in_keepout stretch_die; do \
 	  echo "Fault $$fault"; \
 	  FAULT=$$fault CHECK_DB=$(BUILD)/place.odb FAULT_DB=$(BUILD)/faults/$$fault.odb \
 	    $(OPENROAD) -log $(LOGS)/fault_$$fault.log tests/floorplan_faults.tcl || exit 1; \
@@ -155,7 +158,8 @@ ci-flow: check-floorplan check-floorplan-faults early scan-shift scan-shift-faul
 # Rebuild to GDS and run the sign-off command and the project's own checks
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 signoff: $(BUILD)/final/$(DESIGN).gds
-	THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff.sh
+	@mkdir -p $(LOGS)
+	THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" $(call timed,signoff) bash scripts/signoff.sh
 
 # Run every CI check
 ci:

@@ -50,7 +50,10 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# Size the core at 53% utilization, twice as wide as high
+# Size the die at 2:1 around a core of 53% utilization
+# The core is the die less the pin margin on every side, so the die height comes from
+# (2 h - 2 m) (h - 2 m) = area. The core height is rounded to whole rows; the die width, twice the die height,
+# then leaves the core a whole number of sites, because the margin is one.
 foreach lib [$db getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} {
@@ -60,22 +63,29 @@ foreach lib [$db getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set utilization 0.53
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / 2.0) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
-  set core_width $::env(CORE_WIDTH)
-}
-if {[info exists ::env(CORE_HEIGHT)] && $::env(CORE_HEIGHT) ne ""} {
-  set core_height $::env(CORE_HEIGHT)
-}
-puts [format "Cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
-
-# Create the die with a margin for the pins
-# The margin is a whole number of rows, sites and M4 and M5 tracks, so the macros' pins fall on tracks.
 set margin 2.16
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set die_height [expr {(6 * $margin + sqrt(4 * $margin * $margin + 8 * $core_area)) / 4}]
+set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $margin}]
+set die_width [expr {2 * $die_height}]
+if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
+  set die_width $::env(DIE_WIDTH)
+}
+if {[info exists ::env(DIE_HEIGHT)] && $::env(DIE_HEIGHT) ne ""} {
+  set die_height $::env(DIE_HEIGHT)
+}
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+puts [format "Cells %.1f um2, macros %.1f um2, core area %.1f um2 needed" $cell_area $macro_area $core_area]
+puts [format "Die %.3f x %.3f um (%.1f um2, %.4f:1), core %.3f x %.3f um (%.1f um2)" $die_width $die_height \
+  [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] $core_width $core_height \
+  [expr {$core_width * $core_height}]]
+
+# Create the die and the core inside the pin margin
+# The margin is a whole number of rows, sites and M4 and M5 tracks, so the macros' pins fall on tracks.
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
@@ -132,10 +142,11 @@ foreach island {list_a list_b node} {
 }
 
 # Block the monitor keep-out
-# It is centred at mid-height and 40% of the core width from the west edge.
+# It is centred at mid-height of the die and at 40% of the die width from its west edge.
+set die [$block getDieArea]
 set keepout_size [dbu 24]
-set keepout_left [expr {$core_left + round(0.4 * ($core_right - $core_left)) - $keepout_size / 2}]
-set keepout_bottom [expr {($core_bottom + $core_top) / 2 - $keepout_size / 2}]
+set keepout_left [expr {[$die xMin] + round(0.4 * [$die dx]) - $keepout_size / 2}]
+set keepout_bottom [expr {([$die yMin] + [$die yMax]) / 2 - $keepout_size / 2}]
 set keepout_right [expr {$keepout_left + $keepout_size}]
 set keepout_top [expr {$keepout_bottom + $keepout_size}]
 set tech [ord::get_db_tech]

@@ -138,17 +138,36 @@ check utilization {
 }
 
 # Check the outline
+# The die is the block's boundary at the top, so its area and aspect are held to the locked limits.
 check outline {
-  set ratio [expr {double($core_width) / $core_height}]
-  list [expr {abs($ratio - 2.0) <= 0.02}] [format "core %.3f x %.3f um, %.3f:1 with the long side east-west" \
-    [microns $core_width] [microns $core_height] $ratio]
+  if {![regexp {figure\s*=\s*"die_area_um2"\s*\nmax\s*=\s*([0-9.]+)} $limits -> area_max]
+      || ![regexp {figure\s*=\s*"die_aspect_ratio"[^\[]*\nmin\s*=\s*([0-9.]+)\s*\nmax\s*=\s*([0-9.]+)} $limits -> \
+        ratio_min ratio_max]} {
+    error "no die limits in the limits file"
+  }
+  set die_width [microns [$die dx]]
+  set die_height [microns [$die dy]]
+  set die_area [expr {$die_width * $die_height}]
+  set ratio [expr {$die_width / $die_height}]
+  set problems {}
+  if {$ratio < $ratio_min || $ratio > $ratio_max} {
+    lappend problems [format "die aspect %.4f outside %s to %s" $ratio $ratio_min $ratio_max]
+  }
+  if {$die_area > $area_max} {
+    lappend problems [format "die area %.1f um2 over %s" $die_area $area_max]
+  }
+  if {[$die xMin] != 0 || [$die yMin] != 0} {
+    lappend problems "die origin not at 0 0"
+  }
+  list [expr {[llength $problems] == 0}] [format "die %.3f x %.3f um, %.1f um2, %.4f:1 with the long side east-west, core %.3f x %.3f um; %s" \
+    $die_width $die_height $die_area $ratio [microns $core_width] [microns $core_height] [summary $problems "within the limits"]]
 }
 
 # Check the keep-out
 check keep-out {
   set size [dbu 24]
-  set left [expr {$core_left + round(0.4 * $core_width) - $size / 2}]
-  set bottom [expr {$core_bottom + $core_height / 2 - $size / 2}]
+  set left [expr {[$die xMin] + round(0.4 * [$die dx]) - $size / 2}]
+  set bottom [expr {([$die yMin] + [$die yMax]) / 2 - $size / 2}]
   set right [expr {$left + $size}]
   set top [expr {$bottom + $size}]
   set problems {}

@@ -73,3 +73,14 @@ load_ff = 10.0
 figure = "pass_bound_excess_cycles"
 value = "bench_build_cycles - bench_pass_clusters - bench_passes * (2 * bench_window_radius + 13) - 8 * bench_builds"
 max = 0
+
+# Outline fixed at RTL freeze: 53% utilization of the frozen netlist, a 2:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 31000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.995
+max = 2.005

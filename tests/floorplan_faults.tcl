@@ -48,6 +48,13 @@ switch $fault {
     $encoder end
     puts "Routed [$net getName] on M3 through the keep-out"
   }
+  stretch_die {
+    set die [$block getDieArea]
+    set width [expr {[$die dx] - [ord::microns_to_dbu 2.32]}]
+    set height [expr {[$die dy] + [ord::microns_to_dbu 1.08]}]
+    $block setDieArea [odb::new_Rect 0 0 $width $height]
+    puts [format "Set the die to %.3f x %.3f um" [ord::dbu_to_microns $width] [ord::dbu_to_microns $height]]
+  }
   default {
     error "Unknown fault $fault"
   }
