@@ -7,8 +7,8 @@ set reports $::env(REPORTS_DIR)
 set final $results/final
 file mkdir $final
 
-# Read the repaired database
-read_db $results/eco.odb
+# Read the recovered database
+read_db $results/recover.odb
 set block [ord::get_db_block]
 
 # Fill every row
@@ -32,6 +32,22 @@ check_placement -verbose
 
 # Connect the new cells' supplies
 global_connect
+
+# Check that no instance shares its name with a net
+# The SPEF's name map holds both kinds in one list, so a shared name leaves that net without parasitics.
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set shared {}
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    lappend shared [$net getName]
+  }
+}
+if {[llength $shared] > 0} {
+  error "[llength $shared] nets share their names with instances: [lrange $shared 0 4]"
+}
 
 # Write the database, the DEF and the netlist
 # The netlist leaves out the taps and fillers, which have no function.

@@ -5,7 +5,8 @@
 # reaches every scan flop and clock gate. Leaf buffers drive up to 24 loads in bins of 10 um, trunk
 # buffers up to 24 leaf buffers in bins of 60 um, branch buffers up to 8 trunks in bins of 120 um, and a
 # root buffer at their centre drives the branches. The tree is RVT because the enable settles over a
-# whole shift cycle.
+# whole shift cycle. The buffers and their nets take different names, because insert_buffer numbers each
+# name on its own, and an instance and a net of the same name are one entry in the SPEF's name map.
 proc buffer_scan_enable_bins {net size limit cell level} {
   set bins [dict create]
   foreach pin [get_pins -of_objects $net -filter "direction==input"] {
@@ -38,7 +39,7 @@ proc buffer_scan_enable_bins {net size limit cell level} {
     set centre [list [ord::dbu_to_microns [expr {$sum_x / [llength $members]}]] \
       [ord::dbu_to_microns [expr {$sum_y / [llength $members]}]]]
     insert_buffer -buffer_cell $cell -load_pins $pins -location $centre \
-      -buffer_name scan_enable_${level}_$count -net_name scan_enable_${level}_$count
+      -buffer_name scan_enable_${level}_buffer_$count -net_name scan_enable_${level}_$count
     incr count
   }
   return $count
