@@ -33,7 +33,7 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 timed = /usr/bin/time -a -o $(LOGS)/stage_times.txt -f "$(1) %e s %M kB"
 
 .DELETE_ON_ERROR:
-.PHONY: synth synth-timing floorplan place cts route eco finish signoff scan-shift scan-shift-fault vt-mix vt-mix-fault ci ci-flow check-floorplan check-floorplan-faults early clean FORCE
+.PHONY: synth synth-timing floorplan place cts route eco recover finish views check-views check-views-faults signoff scan-shift scan-shift-fault vt-mix vt-mix-fault ci ci-flow check-floorplan check-floorplan-faults early clean FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan.odb
@@ -41,6 +41,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+recover: $(BUILD)/recover.odb
 finish: $(BUILD)/final/$(DESIGN).gds
 
 # Rewrite a stage's stamp only when the content of its inputs or settings changes
@@ -67,6 +68,9 @@ $(STAMPS)/route.hash: FORCE
 
 $(STAMPS)/eco.hash: FORCE
 	$(call stamp,flow/extract.tcl flow/eco.tcl $(SDC),$(FUNC_SDC) $(THREADS))
+
+$(STAMPS)/recover.hash: FORCE
+	$(call stamp,flow/recover.tcl flow/recover_shift.tcl scripts/vt_report.tcl $(SDC),$(FUNC_SDC) $(THREADS))
 
 $(STAMPS)/finish.hash: FORCE
 	$(call stamp,flow/finish.tcl,$(THREADS))
@@ -103,10 +107,60 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.hash $(BUILD)/route.odb
 	  $(call timed,eco_extract) $(OPENROAD) -log $(LOGS)/eco_extract.log flow/extract.tcl
 	$(call timed,eco) $(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
 
-# Fill, write the final database, netlist and GDS, restarting from the repaired database
-$(BUILD)/final/$(DESIGN).gds: $(STAMPS)/finish.hash $(BUILD)/eco.odb
+# Move cells to a slower Vt where timing allows, restarting from the repaired database, and count the
+# flavours and their TT leakage before and after
+$(BUILD)/recover.odb: $(STAMPS)/recover.hash $(BUILD)/eco.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call timed,recover) $(OPENROAD) -log $(LOGS)/recover.log flow/recover.tcl
+	$(call timed,recover_shift) $(OPENROAD) -log $(LOGS)/recover_shift.log flow/recover_shift.tcl
+	CHECK_DB=$(BUILD)/eco.odb VT_REPORT=$(REPORTS)/vt_eco.rpt \
+	  $(OPENROAD) -log $(LOGS)/vt_eco.log scripts/vt_report.tcl
+	CHECK_DB=$(BUILD)/recover.odb VT_REPORT=$(REPORTS)/vt_recover.rpt \
+	  $(OPENROAD) -log $(LOGS)/vt_recover.log scripts/vt_report.tcl
+
+# Fill, write the final database, netlist and GDS, restarting from the recovered database
+$(BUILD)/final/$(DESIGN).gds: $(STAMPS)/finish.hash $(BUILD)/recover.odb
 	@mkdir -p $(LOGS) $(REPORTS) $(@D)
 	$(call timed,finish) $(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
+
+# Hand-off views of the final layout
+views: $(BUILD)/views/$(DESIGN)_ff.lib
+
+$(STAMPS)/views.hash: FORCE
+	$(call stamp,flow/extract.tcl flow/views.tcl flow/views_sdc.tcl flow/views_liberty.tcl $(SDC),$(FUNC_SDC) $(THREADS))
+
+# Extract the final layout, then write the abstract, the constraints by mode and a timing model for each corner,
+# each in a session of its own
+$(BUILD)/views/$(DESIGN)_ff.lib: $(STAMPS)/views.hash $(BUILD)/final/$(DESIGN).gds
+	@rm -rf $(@D) $(BUILD)/views_work
+	@mkdir -p $(LOGS) $(@D)
+	EXTRACT_DB=$(BUILD)/final/$(DESIGN).odb EXTRACT_SPEF=$(@D)/$(DESIGN).spef \
+	  $(call timed,views_extract) $(OPENROAD) -log $(LOGS)/views_extract.log flow/extract.tcl
+	$(call timed,views) $(OPENROAD) -log $(LOGS)/views.log flow/views.tcl
+	VIEWS_MODE=func VIEWS_SDC=$(FUNC_SDC) \
+	  $(call timed,views_sdc_func) $(OPENROAD) -log $(LOGS)/views_sdc_func.log flow/views_sdc.tcl
+	VIEWS_MODE=shift VIEWS_SDC=constraints/$(DESIGN).shift.sdc \
+	  $(call timed,views_sdc_shift) $(OPENROAD) -log $(LOGS)/views_sdc_shift.log flow/views_sdc.tcl
+	VIEWS_CORNER=ss $(call timed,views_liberty_ss) $(OPENROAD) -log $(LOGS)/views_liberty_ss.log flow/views_liberty.tcl
+	VIEWS_CORNER=ff $(call timed,views_liberty_ff) $(OPENROAD) -log $(LOGS)/views_liberty_ff.log flow/views_liberty.tcl
+
+# Hold the views to the final database and to each other, after the fault cases
+check-views: check-views-faults
+	VIEWS_DIR=$(BUILD)/views CHECK_DB=$(BUILD)/final/$(DESIGN).odb \
+	  $(OPENROAD) -log $(LOGS)/check_views.log scripts/check_views.tcl
+
+# Show that the views check fails on each broken copy of the views
+check-views-faults: $(BUILD)/views/$(DESIGN)_ff.lib
+	@mkdir -p $(BUILD)/faults
+	@for fault in missing_pin obs_in_keepout keepout_covered sdc_source slow_fast_model; do \
+	  echo "Fault $$fault"; \
+	  FAULT=$$fault VIEWS_DIR=$(BUILD)/views FAULT_VIEWS=$(BUILD)/faults/views_$$fault tclsh tests/views_faults.tcl || exit 1; \
+	  if VIEWS_DIR=$(BUILD)/faults/views_$$fault CHECK_DB=$(BUILD)/final/$(DESIGN).odb \
+	    $(OPENROAD) -log $(LOGS)/check_views_$$fault.log scripts/check_views.tcl >/dev/null; then \
+	    echo "The views check passed the $$fault fault"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(LOGS)/check_views_$$fault.log; \
+	done
 
 # Hold the placed design to the floorplan targets
 check-floorplan: $(BUILD)/place.odb
@@ -157,7 +211,7 @@ ci-flow: check-floorplan check-floorplan-faults early scan-shift scan-shift-faul
 
 # Rebuild to GDS and run the sign-off command and the project's own checks
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
-signoff: $(BUILD)/final/$(DESIGN).gds
+signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/$(DESIGN)_ff.lib
 	@mkdir -p $(LOGS)
 	THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" $(call timed,signoff) bash scripts/signoff.sh
 

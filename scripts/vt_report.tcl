@@ -28,9 +28,14 @@ foreach class $classes {
   set members($class) {}
 }
 set unknown {}
+set srams {}
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
-  if {[regexp {^(TAPCELL|FILLER|DECAP|fakeram)} $master]} {
+  if {[string match fakeram* $master]} {
+    lappend srams $cell
+    continue
+  }
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
     continue
   }
   switch -regexp -- $master {
@@ -93,6 +98,13 @@ foreach class $classes {
   lappend lines [format "%-6s %8d %7.1f%% %14.3f" $class $count $share($class) [expr {$leakage($class) * 1e6}]]
 }
 lappend lines [format "%-6s %8d %8s %14.3f" total $total "" [expr {$leakage_total * 1e6}]]
+if {[llength $srams] != 6} {
+  puts "FAIL vt-report: found [llength $srams] of the 6 SRAMs"
+  exit 2
+}
+set sram_leakage [class_leakage $srams]
+lappend lines [format "%-6s %8d %8s %14.3f" SRAM [llength $srams] "" [expr {$sram_leakage * 1e6}]]
+lappend lines [format "%-6s %8s %8s %14.3f" block "" "" [expr {($leakage_total + $sram_leakage) * 1e6}]]
 puts "Vt mix and TT leakage of $database"
 foreach line $lines {
   puts $line
