@@ -53,6 +53,9 @@ check vt_mix env CHECK_DB=$final/roach_ploc.odb VT_REPORT=$out/vt_final.rpt \
   openroad -no_init -exit -threads 4 scripts/vt_report.tcl
 check scan_shift bash scripts/scan_shift_sim $final/roach_ploc.v $build/scan_chains.txt $out/scan_shift
 check reset_simulation bash scripts/reset_sim -netlist $final/roach_ploc.v -out $out/reset_sim
+check views env VIEWS_DIR=$build/views CHECK_DB=$final/roach_ploc.odb \
+  openroad -no_init -exit -threads 4 scripts/check_views.tcl
+check views_faults make --no-print-directory check-views-faults THREADS="$threads"
 
 if [ "$failed" -ne 0 ]; then
   echo "Failed: ${names[*]}"

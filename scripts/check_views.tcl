@@ -1,0 +1,781 @@
+# Roach-PLOC hand-off views check
+
+set passed 0
+set failed 0
+
+# Run one check and count its outcome
+# The body returns a pass flag and a detail line. A body that stops with an error fails.
+proc check {name body} {
+  global passed failed
+  if {[catch {uplevel #0 $body} outcome]} {
+    set outcome [list 0 "could not run: $outcome"]
+  }
+  lassign $outcome ok detail
+  if {$ok} {
+    incr passed
+    puts "PASS $name: $detail"
+  } else {
+    incr failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+# Show at most five problems
+proc summary {problems fine} {
+  if {[llength $problems] == 0} {
+    return $fine
+  }
+  set shown [join [lrange $problems 0 4] {; }]
+  if {[llength $problems] > 5} {
+    append shown "; [expr {[llength $problems] - 5}] more"
+  }
+  return $shown
+}
+
+proc read_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+# Parse the abstract LEF
+# Returns a dict with the units, the size, the pins (direction, use and shapes as {layer x1 y1 x2 y2} or
+# {VIA x y name}) and the obstructions (a flat x1 y1 x2 y2 list for each layer, or VIA for a via). A statement
+# outside this subset stops the parse.
+proc parse_lef {path} {
+  set lef [dict create units "" size "" pins {} obstructions {}]
+  set state top
+  set number 0
+  foreach line [split [read_text $path] "\n"] {
+    incr number
+
+    # Read obstruction rectangles, most of the file, with scan
+    if {$state eq "obs" && [scan $line " RECT %f %f %f %f %1s" x1 y1 x2 y2 end] == 5 && $end eq ";" && $layer ne ""} {
+      dict lappend obstructions $layer $x1 $y1 $x2 $y2
+      continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 0 || [string index [lindex $words 0] 0] eq "#"} {
+      continue
+    }
+    set keyword [lindex $words 0]
+    switch -- $state {
+      top {
+        switch -- $keyword {
+          VERSION - BUSBITCHARS - DIVIDERCHAR {}
+          UNITS {set state units}
+          MACRO {
+            dict set lef macro [lindex $words 1]
+            set state macro
+          }
+          END {
+            if {$words ne {END LIBRARY}} {
+              error "line $number: unexpected '$line'"
+            }
+            dict set lef complete 1
+          }
+          default {error "line $number: unexpected '$line'"}
+        }
+      }
+      units {
+        if {$keyword eq "DATABASE"} {
+          dict set lef units [lindex $words 2]
+        } elseif {$words eq {END UNITS}} {
+          set state top
+        } else {
+          error "line $number: unexpected '$line' in UNITS"
+        }
+      }
+      macro {
+        switch -- $keyword {
+          FOREIGN - CLASS - SYMMETRY - SITE - ORIGIN {}
+          SIZE {
+            if {![regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+              error "line $number: unparsed '$line'"
+            }
+            dict set lef size [list $width $height]
+          }
+          PIN {
+            set pin [lindex $words 1]
+            dict set lef pins $pin [dict create direction "" use "" shapes {}]
+            set state pin
+          }
+          OBS {
+            set state obs
+            set layer ""
+            set obstructions [dict create]
+          }
+          END {
+            if {[lindex $words 1] ne [dict get $lef macro]} {
+              error "line $number: unexpected '$line'"
+            }
+            set state top
+          }
+          default {error "line $number: unexpected '$line' in the macro"}
+        }
+      }
+      pin {
+        switch -- $keyword {
+          DIRECTION {dict set lef pins $pin direction [lindex $words 1]}
+          USE {dict set lef pins $pin use [lindex $words 1]}
+          SHAPE {}
+          PORT {
+            set state port
+            set layer ""
+            set shapes {}
+          }
+          END {
+            if {[lindex $words 1] ne $pin} {
+              error "line $number: unexpected '$line' in pin $pin"
+            }
+            set state macro
+          }
+          default {error "line $number: unexpected '$line' in pin $pin"}
+        }
+      }
+      port - obs {
+        switch -- $keyword {
+          LAYER {set layer [lindex $words 1]}
+          RECT {
+            if {![regexp {^\s*RECT\s+(?:MASK\s+\d+\s+)?(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]
+                || $layer eq ""} {
+              error "line $number: unparsed '$line'"
+            }
+            if {$state eq "port"} {
+              lappend shapes [list $layer $x1 $y1 $x2 $y2]
+            } else {
+              dict lappend obstructions $layer $x1 $y1 $x2 $y2
+            }
+          }
+          VIA {
+            if {$state eq "port"} {
+              lappend shapes [list VIA {*}[lrange $words 1 3]]
+            } else {
+              dict set obstructions VIA [lrange $words 1 3]
+            }
+          }
+          END {
+            if {$state eq "port"} {
+              dict set lef pins $pin shapes [concat [dict get $lef pins $pin shapes] $shapes]
+              set state pin
+            } else {
+              dict set lef obstructions $obstructions
+              set state macro
+            }
+          }
+          default {error "line $number: unexpected '$line'"}
+        }
+      }
+    }
+  }
+  if {![dict exists $lef complete] || [dict get $lef size] eq ""} {
+    error "$path ends early or has no SIZE"
+  }
+  return $lef
+}
+
+# List the abstract's pins that are not supplies
+proc signal_pins {lef} {
+  set names {}
+  dict for {name pin} [dict get $lef pins] {
+    if {[dict get $pin use] ni {POWER GROUND}} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Parse a Liberty file into nested groups
+# A group is {type arguments attributes children}; attributes is a flat name-value list, in which a complex
+# attribute such as values("...") keeps its argument list. A simple attribute may end at a newline, as
+# write_timing_model leaves the cell's area without a semicolon.
+proc parse_liberty {path} {
+  set text [read_text $path]
+  regsub -all {/\*.*?\*/} $text " " text
+  regsub -all {\\\n} $text " " text
+  set tokens [regexp -all -inline {"[^"]*"|[{}();:,]|\n|[^\s{}();:,"]+} $text]
+  set position 0
+  lassign [parse_liberty_group $tokens position] attributes groups
+  if {$position < [llength $tokens] || [llength $groups] != 1} {
+    error "$path does not hold exactly one top group"
+  }
+  return [lindex $groups 0]
+}
+
+proc parse_liberty_group {tokens positionName} {
+  upvar $positionName position
+  set groups {}
+  set attributes {}
+  set count [llength $tokens]
+  while {$position < $count} {
+    set token [lindex $tokens $position]
+    if {$token in {"\n" ";"}} {
+      incr position
+      continue
+    }
+    if {$token eq "\}"} {
+      incr position
+      return [list $attributes $groups]
+    }
+    set name $token
+    incr position
+    set next [lindex $tokens $position]
+    if {$next eq ":"} {
+      incr position
+      set value {}
+      while {$position < $count && [lindex $tokens $position] ni {";" "\n" "\}"}} {
+        lappend value [string trim [lindex $tokens $position] {"}]
+        incr position
+      }
+      lappend attributes $name [join $value " "]
+    } elseif {$next eq "("} {
+      incr position
+      set arguments {}
+      while {[set token [lindex $tokens $position]] ne ")"} {
+        if {$position >= $count} {
+          error "unclosed argument list of $name"
+        }
+        if {$token ni {"," "\n"}} {
+          lappend arguments [string trim $token {"}]
+        }
+        incr position
+      }
+      incr position
+      while {[lindex $tokens $position] eq "\n"} {
+        incr position
+      }
+      if {[lindex $tokens $position] eq "\{"} {
+        incr position
+        lassign [parse_liberty_group $tokens position] inner_attributes inner_groups
+        lappend groups [list $name $arguments $inner_attributes $inner_groups]
+      } else {
+        lappend attributes $name $arguments
+      }
+    } else {
+      error "unparsed Liberty statement at '$name $next'"
+    }
+  }
+  return [list $attributes $groups]
+}
+
+proc liberty_children {group type} {
+  set found {}
+  foreach child [lindex $group 3] {
+    if {[lindex $child 0] eq $type} {
+      lappend found $child
+    }
+  }
+  return $found
+}
+
+proc liberty_attribute {group name} {
+  foreach {key value} [lindex $group 2] {
+    if {$key eq $name} {
+      return $value
+    }
+  }
+  return ""
+}
+
+# Largest entry of a timing group's tables
+proc liberty_worst {timing tables} {
+  set worst ""
+  foreach table $tables {
+    foreach child [liberty_children $timing $table] {
+      foreach row [liberty_attribute $child values] {
+        foreach value [split $row ","] {
+          set value [string trim $value]
+          if {![string is double -strict $value]} {
+            error "unparsed table value '$value'"
+          }
+          if {$worst eq "" || $value > $worst} {
+            set worst $value
+          }
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+# Read a timing model's pins and its worst clock-to-output and setup
+proc read_model {path} {
+  set library [parse_liberty $path]
+  if {[lindex $library 0] ne "library"} {
+    error "$path is no Liberty library"
+  }
+  set cells [liberty_children $library cell]
+  if {[llength $cells] != 1 || [lindex $cells 0 1 0] ne "roach_ploc"} {
+    error "$path does not hold exactly the cell roach_ploc"
+  }
+  set cell [lindex $cells 0]
+  set pins {}
+  foreach pin [liberty_children $cell pin] {
+    lappend pins $pin
+  }
+  foreach bus [liberty_children $cell bus] {
+    set bits [liberty_children $bus pin]
+    if {[llength $bits] == 0} {
+      error "bus [lindex $bus 1 0] lists no bits"
+    }
+    foreach bit $bits {
+      if {[liberty_attribute $bit direction] eq ""} {
+        lset bit 2 [concat [lindex $bit 2] [list direction [liberty_attribute $bus direction]]]
+      }
+      lappend pins $bit
+    }
+  }
+  set directions [dict create]
+  set clock_to_output ""
+  set setup ""
+  foreach pin $pins {
+    set name [lindex $pin 1 0]
+    dict set directions $name [liberty_attribute $pin direction]
+    foreach timing [liberty_children $pin timing] {
+      switch -- [liberty_attribute $timing timing_type] {
+        rising_edge - falling_edge {
+          set worst [liberty_worst $timing {cell_rise cell_fall}]
+          if {$worst ne "" && ($clock_to_output eq "" || $worst > [lindex $clock_to_output 0])} {
+            set clock_to_output [list $worst $name]
+          }
+        }
+        setup_rising - setup_falling {
+          set worst [liberty_worst $timing {rise_constraint fall_constraint}]
+          if {$worst ne "" && ($setup eq "" || $worst > [lindex $setup 0])} {
+            set setup [list $worst $name]
+          }
+        }
+      }
+    }
+  }
+  if {$clock_to_output eq "" || $setup eq ""} {
+    error "$path has no clock-to-output or no setup arcs"
+  }
+  return [dict create directions $directions clock_to_output $clock_to_output setup $setup \
+    time_unit [liberty_attribute $library time_unit]]
+}
+
+# Read the top module's ports from the netlist, one bit a port
+proc netlist_ports {path} {
+  set text [read_text $path]
+  if {![regexp -indices {(?:^|\n)module\s+roach_ploc\s*\(} $text found]} {
+    error "no module roach_ploc in $path"
+  }
+  set header_end [string first ";" $text [lindex $found 1]]
+  set body_end [string first "\nendmodule" $text $header_end]
+  if {$header_end < 0 || $body_end < 0} {
+    error "module roach_ploc in $path does not end"
+  }
+  set listed {}
+  foreach name [split [string range $text [lindex $found 1]+1 $header_end-1] ","] {
+    lappend listed [string trim $name " \n\t)"]
+  }
+  set ports [dict create]
+  set declared {}
+  foreach line [split [string range $text $header_end+1 $body_end] "\n"] {
+    if {![regexp {^\s*(input|output|inout)\M} $line]} {
+      continue
+    }
+    if {![regexp {^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*([^;]+);\s*$} $line -> \
+        direction from to names]} {
+      error "unparsed declaration '$line'"
+    }
+    foreach name [split $names ","] {
+      set name [string trim $name]
+      lappend declared $name
+      if {$from eq ""} {
+        dict set ports $name $direction
+        continue
+      }
+      for {set bit [expr {min($from, $to)}]} {$bit <= max($from, $to)} {incr bit} {
+        dict set ports "$name\[$bit\]" $direction
+      }
+    }
+  }
+  if {[lsort $listed] ne [lsort $declared]} {
+    error "the port list and the declarations of roach_ploc differ"
+  }
+  return $ports
+}
+
+# Read the inputs
+set views $::env(VIEWS_DIR)
+set final [file dirname $::env(CHECK_DB)]
+if {[catch {
+  read_db $::env(CHECK_DB)
+  set limits [read_text signoff/roach_ploc.limits.toml]
+  if {![regexp {\ntop_layer\s*=\s*"([^"]+)"} $limits -> top_layer]
+      || ![regexp {\ntop_supply_layer\s*=\s*"([^"]+)"} $limits -> top_supply_layer]} {
+    error "no routing layers in the limits"
+  }
+} message]} {
+  puts "FAIL read: $message"
+  puts "0 passed, 1 failed"
+  exit 1
+}
+puts "Checking $views against $::env(CHECK_DB)"
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+
+# Check that every view is there
+check files {
+  set problems {}
+  foreach name {roach_ploc.gds roach_ploc.lef roach_ploc.v roach_ploc.spef roach_ploc.func.sdc roach_ploc.shift.sdc
+      roach_ploc_ss.lib roach_ploc_ff.lib} {
+    if {![file isfile $views/$name] || [file size $views/$name] == 0} {
+      lappend problems "$name missing or empty"
+    }
+  }
+  foreach name {roach_ploc.gds roach_ploc.v} {
+    if {[file isfile $views/$name] && [catch {exec cmp -s $views/$name $final/$name}]} {
+      lappend problems "$name differs from the final $name"
+    }
+  }
+  if {[file isfile $views/roach_ploc.spef]} {
+    set handle [open $views/roach_ploc.spef]
+    set head [read $handle 10000]
+    set nets [regexp {\n\*D_NET } $head]
+    set tail [string range $head end-16 end]
+    while {!$nets && ![eof $handle]} {
+      set chunk $tail[read $handle 4000000]
+      set nets [regexp {\n\*D_NET } $chunk]
+      set tail [string range $chunk end-16 end]
+    }
+    close $handle
+    if {![regexp {\*DESIGN\s+"roach_ploc"} $head] || !$nets} {
+      lappend problems "roach_ploc.spef has no *DESIGN roach_ploc or no *D_NET"
+    }
+  }
+  list [expr {[llength $problems] == 0}] [summary $problems "8 views, GDS and netlist equal to the final ones"]
+}
+
+# Parse the abstract
+check lef-parse {
+  set lef [parse_lef $views/roach_ploc.lef]
+  set units [dict get $lef units]
+  if {$units != [$block getDbUnitsPerMicron]} {
+    error "LEF units $units against [$block getDbUnitsPerMicron] in the database"
+  }
+  list [expr {[dict get $lef macro] eq "roach_ploc"}] \
+    "macro [dict get $lef macro], [dict size [dict get $lef pins]] pins,\
+    [expr {[llength [concat {*}[dict values [dict get $lef obstructions]]]] / 4}] obstruction shapes"
+}
+
+# Read the abstract as the top will
+check lef-read {
+  read_lef $views/roach_ploc.lef
+  set master [[ord::get_db] findMaster roach_ploc]
+  if {$master eq "NULL"} {
+    error "no master roach_ploc after read_lef"
+  }
+  set terms [llength [$master getMTerms]]
+  list [expr {$terms == [dict size [dict get $lef pins]]}] [format "OpenROAD reads a %.3f x %.3f um master with %d pins" \
+    [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]] $terms]
+}
+
+proc dbu {microns} {
+  global units
+  return [expr {round($microns * $units)}]
+}
+
+# Check the size against the die and the locked outline
+check lef-size {
+  if {![regexp {figure\s*=\s*"die_area_um2"\s*\nmax\s*=\s*([0-9.]+)} $limits -> area_max]
+      || ![regexp {figure\s*=\s*"die_aspect_ratio"[^\[]*\nmin\s*=\s*([0-9.]+)\s*\nmax\s*=\s*([0-9.]+)} $limits -> \
+        ratio_min ratio_max]} {
+    error "no die limits in the limits file"
+  }
+  lassign [dict get $lef size] width height
+  set problems {}
+  if {[$die xMin] != 0 || [$die yMin] != 0} {
+    lappend problems "the die does not start at 0 0"
+  }
+  if {[dbu $width] != [$die xMax] || [dbu $height] != [$die yMax]} {
+    lappend problems [format "SIZE %s BY %s, die %.3f x %.3f um" $width $height \
+      [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  }
+  set ratio [expr {double($width) / $height}]
+  if {$ratio < $ratio_min || $ratio > $ratio_max} {
+    lappend problems [format "aspect %.4f outside %s to %s" $ratio $ratio_min $ratio_max]
+  }
+  if {$width * $height > $area_max} {
+    lappend problems [format "area %.1f um2 over %s" [expr {$width * $height}] $area_max]
+  }
+  list [expr {[llength $problems] == 0}] [format "SIZE %s BY %s um, %.4f:1, %.1f um2; %s" $width $height $ratio \
+    [expr {$width * $height}] [summary $problems "equal to the die and within the limits"]]
+}
+
+# Read the netlist's ports
+check netlist-ports {
+  set ports [netlist_ports $views/roach_ploc.v]
+  list [expr {[dict size $ports] > 0}] "[dict size $ports] port bits in the netlist's roach_ploc"
+}
+
+# Check the abstract's signal pins against the netlist and the database
+check lef-pins {
+  set problems {}
+  set signal_pins [signal_pins $lef]
+  dict for {name direction} $ports {
+    if {$name ni $signal_pins} {
+      lappend problems "$name is no LEF pin"
+    } elseif {[string tolower [dict get $lef pins $name direction]] ne $direction} {
+      lappend problems "$name is [dict get $lef pins $name direction] in the LEF, $direction in the netlist"
+    }
+  }
+  foreach name $signal_pins {
+    if {![dict exists $ports $name]} {
+      lappend problems "LEF pin $name is no netlist port"
+    }
+  }
+  list [expr {[llength $problems] == 0}] \
+    "[llength $signal_pins] LEF signal pins, [summary $problems {each a netlist port of the same direction}]"
+}
+
+# Check each signal pin's shapes against the database
+check lef-pin-shapes {
+  set problems {}
+  set layers {}
+  set allowed {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend allowed [$layer getName]
+      if {[$layer getName] eq $top_layer} {
+        break
+      }
+    }
+  }
+  set signal_pins [signal_pins $lef]
+  if {[llength $signal_pins] == 0} {
+    lappend problems "no signal pin in the LEF"
+  }
+  foreach name $signal_pins {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      lappend problems "$name is no port of the database"
+      continue
+    }
+    set expected {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend expected [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set written {}
+    foreach shape [dict get $lef pins $name shapes] {
+      lassign $shape layer x1 y1 x2 y2
+      if {$layer eq "VIA"} {
+        lappend problems "$name has a via"
+        continue
+      }
+      lappend written [list $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+      if {$layer ni $allowed} {
+        lappend problems "$name on $layer, above $top_layer"
+      }
+      dict incr layers $layer
+    }
+    if {[lsort $written] ne [lsort $expected]} {
+      lappend problems "$name shapes [lsort $written] against [lsort $expected] in the database"
+    }
+  }
+  set counts [join [lmap {layer count} [lsort -stride 2 $layers] {string cat "$count on $layer"}] ", "]
+  list [expr {[llength $problems] == 0}] "$counts; [summary $problems {each as placed in the database}]"
+}
+
+# Check the supply pins
+check lef-supply {
+  set problems {}
+  set described {}
+  foreach {name use} {VDD POWER VSS GROUND} {
+    if {![dict exists $lef pins $name]} {
+      lappend problems "no pin $name"
+      continue
+    }
+    set pin [dict get $lef pins $name]
+    if {[dict get $pin use] ne $use} {
+      lappend problems "$name is USE [dict get $pin use], not $use"
+    }
+    set shapes [dict get $pin shapes]
+    if {[llength $shapes] == 0} {
+      lappend problems "$name has no shape"
+    }
+    foreach shape $shapes {
+      if {[lindex $shape 0] ne $top_supply_layer} {
+        lappend problems "$name has a shape on [lindex $shape 0]"
+        break
+      }
+    }
+    lappend described "$name [llength $shapes] shapes"
+  }
+  foreach name [dict keys [dict get $lef pins]] {
+    if {[dict get $lef pins $name use] in {POWER GROUND} && $name ni {VDD VSS}} {
+      lappend problems "extra supply pin $name"
+    }
+  }
+  list [expr {[llength $problems] == 0}] "[join $described {, }]; [summary $problems "USE POWER and GROUND, all on $top_supply_layer"]"
+}
+
+# Check that the keep-out stays open on M1 to M5
+# The keep-out is computed from the die as the floorplan places it, and must match the hard placement blockage.
+check lef-keepout {
+  set size [expr {24 * $units}]
+  set left [expr {[$die xMin] + round(0.4 * [$die dx]) - $size / 2}]
+  set bottom [expr {([$die yMin] + [$die yMax]) / 2 - $size / 2}]
+  set right [expr {$left + $size}]
+  set top [expr {$bottom + $size}]
+  set problems {}
+  set hard {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $hard] != 1} {
+    lappend problems "[llength $hard] hard placement blockages in the database"
+  } else {
+    foreach edge [lindex $hard 0] computed [list $left $bottom $right $top] {
+      if {abs($edge - $computed) > 2} {
+        lappend problems "the hard blockage [lindex $hard 0] is not at the computed $left $bottom $right $top"
+        break
+      }
+    }
+  }
+  set checked 0
+  dict for {layer coordinates} [dict get $lef obstructions] {
+    if {$layer eq "VIA"} {
+      lappend problems "a via in OBS"
+      continue
+    }
+    if {$layer ni {M1 M2 M3 M4 M5}} {
+      continue
+    }
+    foreach {x1 y1 x2 y2} $coordinates {
+      incr checked
+      if {[dbu $x1] < $right && [dbu $x2] > $left && [dbu $y1] < $top && [dbu $y2] > $bottom} {
+        lappend problems "OBS $layer $x1 $y1 $x2 $y2"
+      }
+    }
+  }
+  list [expr {[llength $problems] == 0}] [format "keep-out %.3f %.3f %.3f %.3f um, %d OBS shapes on M1 to M5; %s" \
+    [ord::dbu_to_microns $left] [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $right] [ord::dbu_to_microns $top] \
+    $checked [summary $problems "none over the keep-out"]]
+}
+
+# Check that the monitor can be reached from above
+# Its wires come down through M6 and M7, so each layer must leave at least two pitches of the keep-out free of
+# obstructions across its whole span.
+check lef-keepout-access {
+  set problems {}
+  set figures {}
+  foreach {layer low high along} [list M6 $bottom $top y M7 $left $right x] {
+    set intervals {}
+    foreach {x1 y1 x2 y2} [expr {[dict exists $lef obstructions $layer] ? [dict get $lef obstructions $layer] : {}}] {
+      if {[dbu $x1] < $right && [dbu $x2] > $left && [dbu $y1] < $top && [dbu $y2] > $bottom} {
+        lappend intervals [expr {$along eq "y" ? [list [dbu $y1] [dbu $y2]] : [list [dbu $x1] [dbu $x2]]}]
+      }
+    }
+    set free 0
+    set reached $low
+    foreach interval [lsort -integer -index 0 $intervals] {
+      lassign $interval start end
+      if {$start > $reached} {
+        set free [expr {$free + min($start, $high) - $reached}]
+      }
+      set reached [expr {max($reached, $end)}]
+    }
+    if {$reached < $high} {
+      set free [expr {$free + $high - $reached}]
+    }
+    set pitch [[$tech findLayer $layer] getPitch]
+    lappend figures [format "%.3f um free on %s" [ord::dbu_to_microns $free] $layer]
+    if {$free < 2 * $pitch} {
+      lappend problems "$layer covers the keep-out"
+    }
+  }
+  list [expr {[llength $problems] == 0}] "[join $figures {, }]; [summary $problems {reachable from above}]"
+}
+
+# Check that OpenSTA alone reads each model without a message
+foreach corner {ss ff} {
+  check liberty-read-$corner {
+    set path [file normalize $views/roach_ploc_$corner.lib]
+    set script [file tempfile script_path views_check.tcl]
+    puts $script "read_liberty {$path}"
+    puts $script "puts \"Model cells: \[llength \[get_lib_cells */roach_ploc\]\]\""
+    close $script
+    set status [catch {exec sta -no_init -no_splash -exit $script_path 2>@1} output]
+    file delete $script_path
+    set lines [lmap line [split $output "\n"] {expr {[regexp -nocase {warning|error} $line] ? $line : [continue]}}]
+    set ok [expr {$status == 0 && [llength $lines] == 0 && [string match "*Model cells: 1*" $output]}]
+    list $ok [expr {$ok ? "read without a warning or error" : [summary $lines [string range $output 0 300]]}]
+  }
+}
+
+# Check each model's pins against the netlist
+foreach corner {ss ff} {
+  check liberty-pins-$corner {
+    set model [read_model $views/roach_ploc_$corner.lib]
+    set models($corner) $model
+    set directions [dict get $model directions]
+    set problems {}
+    dict for {name direction} $ports {
+      if {![dict exists $directions $name]} {
+        lappend problems "$name is no Liberty pin"
+      } elseif {[dict get $directions $name] ne $direction} {
+        lappend problems "$name is [dict get $directions $name] in the model, $direction in the netlist"
+      }
+    }
+    dict for {name direction} $directions {
+      if {![dict exists $ports $name]} {
+        lappend problems "Liberty pin $name is no netlist port"
+      }
+    }
+    list [expr {[llength $problems] == 0}] \
+      "[dict size $directions] pins, [summary $problems {each a netlist port of the same direction}]"
+  }
+}
+
+# Check that the fast model is faster
+check liberty-corners {
+  set problems {}
+  set figures {}
+  set unit [string trimleft [dict get $models(ss) time_unit] 1]
+  foreach {key label} {clock_to_output clock-to-output setup setup} {
+    lassign [dict get $models(ss) $key] slow slow_pin
+    lassign [dict get $models(ff) $key] fast fast_pin
+    lappend figures [format "%s FF %.1f %s (%s), SS %.1f %s (%s)" $label $fast $unit $fast_pin $slow $unit $slow_pin]
+    if {$fast >= $slow} {
+      lappend problems "FF $label not below SS"
+    }
+  }
+  if {[dict get $models(ss) time_unit] ne [dict get $models(ff) time_unit]} {
+    lappend problems "the models' time units differ"
+  }
+  list [expr {[llength $problems] == 0}] "[join $figures {; }]; [summary $problems {FF below SS}]"
+}
+
+# Check that the constraints stand alone
+foreach mode {func shift} {
+  check sdc-$mode {
+    set text [read_text $views/roach_ploc.$mode.sdc]
+    set problems {}
+    set number 0
+    foreach line [split $text "\n"] {
+      incr number
+      if {[regexp {^\s*source\M} $line] || [regexp {(^|[^\w])/(opt|usr)/} $line]} {
+        lappend problems "line $number: [string range [string trim $line] 0 80]"
+      }
+    }
+    foreach clock {core_clk ring_clk} {
+      if {![regexp "\ncreate_clock\\s+-name\\s+$clock\\s" $text]} {
+        lappend problems "no clock $clock"
+      }
+    }
+    list [expr {[llength $problems] == 0}] [summary $problems "sources nothing, names no installed file, defines core_clk and ring_clk"]
+  }
+}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]

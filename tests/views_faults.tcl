@@ -1,0 +1,89 @@
+# Hand-off views check faults
+
+set views [file normalize $::env(VIEWS_DIR)]
+set copy [file normalize $::env(FAULT_VIEWS)]
+set fault $::env(FAULT)
+
+proc read_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc write_text {path text} {
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+# Link the true views into the copy
+file delete -force $copy
+file mkdir $copy
+foreach path [glob -directory $views *] {
+  file link -symbolic $copy/[file tail $path] $path
+}
+
+# Replace one view with a broken copy
+switch $fault {
+  missing_pin {
+    set lef [read_text $views/roach_ploc.lef]
+    set start [string first "\n  PIN " $lef]
+    while {$start >= 0} {
+      set pin [lindex [string range $lef $start+7 [string first "\n" $lef $start+1]] 0]
+      set end [string first "\n  END $pin\n" $lef $start]
+      if {$end < 0} {
+        error "Pin $pin does not end"
+      }
+      if {[string first "USE SIGNAL ;" [string range $lef $start $end]] >= 0} {
+        break
+      }
+      set start [string first "\n  PIN " $lef $end]
+    }
+    if {$start < 0} {
+      error "No signal pin in the LEF"
+    }
+    file delete $copy/roach_ploc.lef
+    write_text $copy/roach_ploc.lef [string replace $lef $start+1 [expr {$end + [string length "\n  END $pin"]}] ""]
+    puts "Removed pin $pin from the LEF"
+  }
+  obs_in_keepout {
+    set lef [read_text $views/roach_ploc.lef]
+    if {![regexp {\n  SIZE (\S+) BY (\S+) ;} $lef -> width height] || [string first "\n  OBS\n" $lef] < 0} {
+      error "No SIZE or OBS in the LEF"
+    }
+    set x [expr {0.4 * $width}]
+    set y [expr {$height / 2}]
+    set rect [format "    LAYER M3 ;\n       RECT  %.3f %.3f %.3f %.3f ;\n" [expr {$x - 1}] [expr {$y - 1}] [expr {$x + 1}] \
+      [expr {$y + 1}]]
+    file delete $copy/roach_ploc.lef
+    write_text $copy/roach_ploc.lef [string map [list "\n  OBS\n" "\n  OBS\n$rect"] $lef]
+    puts [format "Added an M3 obstruction at the keep-out centre, %.3f %.3f um" $x $y]
+  }
+  keepout_covered {
+    set lef [read_text $views/roach_ploc.lef]
+    if {![regexp {\n  SIZE (\S+) BY (\S+) ;} $lef -> width height] || [string first "\n  OBS\n" $lef] < 0} {
+      error "No SIZE or OBS in the LEF"
+    }
+    set box [format "%.3f %.3f %.3f %.3f" [expr {0.4 * $width - 12}] [expr {$height / 2 - 12}] \
+      [expr {0.4 * $width + 12}] [expr {$height / 2 + 12}]]
+    set rects "    LAYER M6 ;\n       RECT  $box ;\n    LAYER M7 ;\n       RECT  $box ;\n"
+    file delete $copy/roach_ploc.lef
+    write_text $copy/roach_ploc.lef [string map [list "\n  OBS\n" "\n  OBS\n$rects"] $lef]
+    puts "Covered the keep-out on M6 and M7, $box um"
+  }
+  sdc_source {
+    set sdc [read_text $views/roach_ploc.func.sdc]
+    file delete $copy/roach_ploc.func.sdc
+    write_text $copy/roach_ploc.func.sdc "source /opt/signoff/sdc.tcl\n$sdc"
+    puts "Made the func constraints source the port budget procedures"
+  }
+  slow_fast_model {
+    file delete $copy/roach_ploc_ff.lib
+    write_text $copy/roach_ploc_ff.lib [string map {roach_ploc_ss roach_ploc_ff} [read_text $views/roach_ploc_ss.lib]]
+    puts "Replaced the FF model with the SS one"
+  }
+  default {
+    error "Unknown fault $fault"
+  }
+}
