@@ -4,8 +4,9 @@ Design review
 
 Each row is a fault in the plan, with the concrete case that shows it. Rows 1 to 12 come from the review of the plan
 against the requirements before design work began, and rows 13 to 16 from a second reading of it. Rows 17 and 18 are
-faults in the plan that showed while the RTL was written and first synthesized. The design plan and the interface
-specification carry every fix, and the last two columns name the run or check that covers it and what has been run.
+faults in the plan that showed while the RTL was written and first synthesized, and row 19 one that showed when the
+outline joined the limits. The design plan and the interface specification carry every fix, and the last two columns
+name the run or check that covers it and what has been run.
 
 The bench runs are named by their plusargs. All eleven pass on the RTL at R = 5, and the SRAM model test passes. The
 four-state reset simulation passes on the RTL and on the final netlist, and fails on a copy with one reset removed.
@@ -187,3 +188,13 @@ Sign-off run 009 on the routed design covers the timing, crossings and goal rows
        and the root beat is flagged a cycle later for the build counter.
      - Synthesis run 001 (worst setup slack +5.3 ps without wires), and sign-off setup timing at SS
      - Synthesis run 001 done. Sign-off setup timing at SS passes on the routed design (run 009).
+   * - 19
+     - The plan sized the core at 2:1 and added the 2.16 um pin margin outside it. The die, which is the block's
+       boundary at the top and the SIZE of its abstract LEF, came out 246.618 x 125.550 um, 1.964:1, and stood
+       1.1 um proud of a 2:1 slot of the same area at the north and south.
+     - medium
+     - The floorplan sizes the die at 2:1 and derives the core inside it with the margin: die 248.940 x
+       124.470 um, core 244.620 x 120.150 um. The keep-out is measured on the die.
+     - Floorplan check (die aspect and area against the limits, with a stretched-die fault case), the sign-off
+       goals ``die_area_um2`` and ``die_aspect_ratio``, and the views check (LEF SIZE)
+     - Floorplan check passes on the new floorplan and fails on the stretched die.

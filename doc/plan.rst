@@ -457,10 +457,10 @@ or south edge. The list B and node islands abut on their pinless sides, so no sl
    * - W - 51.44 um to W
      - Node island, with the drain and the node pins on the east edge
 
-The keep-out is a 24 x 24 um square for the cluster's process and thermal monitor, centred at half the core height
-and at 0.4 W from the west edge. It is a hard placement blockage with routing blockages on M1 to M5, the power grid
-included, and the buses of the window cross it on M6 and M7. At the frozen core width given below it spans x 84.92
-to 108.92 um from the core's west edge, inside the central region.
+The keep-out is a 24 x 24 um square for the cluster's process and thermal monitor, centred at half the die height
+and at 40% of the die width from the die's west edge. It is a hard placement blockage with routing blockages on M1 to
+M5, the power grid included, and the buses of the window cross it on M6 and M7. On the frozen die given below it
+spans x 87.576 to 111.576 um and y 50.235 to 74.235 um from the die's origin, inside the central region.
 
 .. list-table::
    :header-rows: 1
@@ -554,10 +554,14 @@ Outline
 -------
 
 The core area is the standard-cell area after scan insertion plus the SRAM footprints, divided by the 53%
-utilization. The outline is a 2:1 rectangle with its long side east-west. It was fixed when the RTL was frozen at
-commit 6f2c093 (R = 5), from that RTL's synthesized netlist and the LEF footprints, and run 003 was the first
-placement on it. The flow takes it from ``CORE_WIDTH`` and ``CORE_HEIGHT`` in the Makefile, so later netlists do not
-move it.
+utilization. The outline is the die, because the die is the block's boundary in the DEF and the SIZE of the abstract
+LEF, and so the slot that the GPU top reserves. It is a 2:1 rectangle with its long side east-west, and the core lies
+inside it with a 2.16 um margin for the pins on every side. With the die height h and the margin m, the core is
+(2h - 2m) x (h - 2m), and setting that to the core area gives h. The floorplan script rounds the core height to whole
+rows and makes the die width exactly twice the die height. Because the margin is a whole number of sites, the core
+width then is too. The outline was fixed when the RTL was frozen at commit 6f2c093 (R = 5), from that RTL's
+synthesized netlist and the LEF footprints. The flow takes it from ``DIE_WIDTH`` and ``DIE_HEIGHT`` in the Makefile,
+so later netlists do not move it.
 
 .. list-table::
    :header-rows: 1
@@ -573,19 +577,26 @@ move it.
      - 7,138.1 um\ :sup:`2`
    * - SRAM footprints, 6 x 16.72 x 84 um
      - 8,426.9 um\ :sup:`2`
-   * - Core area, (7,138.1 + 8,426.9) / 0.53
-     - 29,367.9 um\ :sup:`2`
-   * - Core width W x height
-     - 242.298 x 121.230 um
-   * - Die, with a 2.16 um margin for the pins
-     - 246.618 x 125.550 um
+   * - Core area needed, (7,138.1 + 8,426.9) / 0.53
+     - 29,367.8 um\ :sup:`2`
+   * - Die height h from (2h - 4.32)(h - 4.32) = 29,367.8
+     - 124.42 um
+   * - Core height, 445 rows of 0.27 um
+     - 120.150 um
+   * - Die, 2:1
+     - 248.940 x 124.470 um, 30,985.6 um\ :sup:`2`
+   * - Core, inside the 2.16 um margin
+     - 244.620 x 120.150 um, 29,391.1 um\ :sup:`2` (53.0%)
    * - Central region width, W - 154.32 um
-     - 87.98 um
+     - 90.30 um
+
+Until run 010 the floorplan sized the core at 2:1 and added the margin outside it, which made the die
+246.618 x 125.550 um, 1.964:1 (design review, row 19). A 2:1 slot of the same area is 248.8 x 124.4 um, so that die
+would have stood 1.1 um proud of the slot at the north and south.
 
 Each flop is counted at the area of its scan twin (``SDFHx1`` in place of ``DFFHQNx1``), because scan replacement
 follows the floorplan. The SRAMs' Liberty area (8,256 um\ :sup:`2`) is not used, because the footprint is what
-occupies the core. The floorplan script computes the same figures from the netlist it reads, rounding the height to
-whole rows and the width up to whole sites.
+occupies the core. The floorplan script computes the same figures from the netlist it reads.
 
 Hold at the SRAM inputs
 -----------------------
@@ -611,9 +622,46 @@ Leakage
 =======
 
 Timing is closed first, with whatever threshold voltages the critical paths need. Cells with slack are then moved to
-RVT until SLVT is at most 28% and RVT at least 35% of the standard cells, counting neither taps, fill nor decap.
-Setup and hold must still be met at SS and FF after the move. The Vt counts and a TT leakage report by Vt class are
-recorded in the run records before and after the recovery.
+a slower threshold voltage, SLVT to LVT and LVT to RVT, on the closed and routed database. SLVT must end at most at
+28% and RVT at least at 35% of the standard cells, counting neither taps, fill nor decap. The GPU carries twelve
+blocks, so each microwatt of the block's leakage counts twelve times. The Vt counts and a TT leakage report by Vt
+class, with the SRAMs apart, are recorded before and after the recovery.
+
+The recovery is a stage of its own between the timing ECO and the fill (``flow/recover.tcl``). A threshold-voltage
+swap keeps the cell's footprint and pins, so no wire changes and the extraction of the routed database stays valid.
+The stage times the extracted wires at SS and FF and works in rounds, from 400 ps of slack down to 6.5 ps. Each
+round moves every data cell whose worst setup slack is above the round's threshold one step slower, then gives back
+the cells on each path that breaks a margin, and the cells that load a net of that path. Then every remaining cell
+with slack above the setup margin is tried alone. The margins are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Check
+     - Margin
+     - Reason
+   * - Setup at SS
+     - 5 ps
+     - The flow's extraction and the sign-off command's gave the same worst setup slack at SS within 0.1 ps in runs
+       008 and 009 (+26.7 and +25.6 ps both ways) and the same worst hold slack at FF (-0.8 and +3.5 ps). The
+       recovery moves thousands of paths close to the margin, so it keeps 50 times that difference.
+   * - Hold at SS and FF
+     - 2 ps
+     - As the ECO stage. An endpoint already under it may not lose more than 0.25 ps, the drift that far swaps cause
+       through input capacitance and the incremental timer.
+   * - Slew and capacitance
+     - the limits
+     - No new violator.
+   * - Port registers' clock window
+     - 4 ps inside 5% of the period
+     - For the clock tree, with the arrivals that the port budgets use.
+
+The clock tree is moved only as a whole, so that every branch slows by the same factor, and only when setup, hold
+on the functional and scan paths, the clock slew and the port registers' window still hold. The shift mode is timed
+on the result in a session of its own, because OpenSTA's modes take their constraints before the wires are read,
+which would place the port budgets on unwired clock arrivals. The stage writes, for every cell left on LVT or SLVT,
+why it stays and the slack it had with the next threshold voltage when tried alone.
 
 Throughput
 ==========
