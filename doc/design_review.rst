@@ -11,8 +11,8 @@ name the run or check that covers it and what has been run.
 The bench runs are named by their plusargs. All eleven pass on the RTL at R = 5, and the SRAM model test passes. The
 four-state reset simulation passes on the RTL and on the final netlist, and fails on a copy with one reset removed.
 The scan shift simulation passes on all ten chains of the placed and the final netlist. The floorplan check passes
-on the placed designs of runs 002 and 003 and on the routed design of run 009, and fails on each of its fault cases.
-Sign-off run 009 on the routed design covers the timing, crossings and goal rows below.
+on the placed designs of runs 002 and 003 and on the routed designs of runs 009 to 011, and fails on each of its
+fault cases. Sign-off run 011 (release 1.0) on the routed design covers the timing, crossings and goal rows below.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ Sign-off run 009 on the routed design covers the timing, crossings and goal rows
        the request and stays stable until the next one.
      - ``+test=back_to_back`` (300 back-to-back 2-leaf builds with the count read while they run, then ``start``
        cleared, reading idle and the exact count), and the crossings check with the held word listed as qualified
-     - Bench run passes. Crossings check passes on the final netlist (runs 008 and 009).
+     - Bench run passes. Crossings check passes on the final netlist (runs 008, 009 and 011).
    * - 3
      - A core reset mid-pass leaves the core's status toggle at 0, so the ring side never learns of the reset. A ring
        reset after an odd number of ``clear_errors`` toggles clears the core's errors by itself.
@@ -71,7 +71,7 @@ Sign-off run 009 on the routed design covers the timing, crossings and goal rows
      - Sign-off timing of the reset nets as synchronous paths, and ``+test=core_reset`` checking that no beat is
        accepted after the reset edge
      - Bench run passes. Sign-off timing passes in both modes at SS and FF, and the reset nets are bounded
-       (``constrained``, runs 008 and 009).
+       (``constrained``, runs 008, 009 and 011).
    * - 6
      - The first regions did not fit. Islands of 48.44 um sat in 48 um slots, a 1.1 um sliver of rows was left
        between list B and the node island, and 15 um channels left 11 um rows after the macro halos, which get no
@@ -99,7 +99,7 @@ Sign-off run 009 on the routed design covers the timing, crossings and goal rows
        of the TLAST beat and the previous build's last node beat.
      - ``+test=workload`` with a 2-leaf build after a 512-leaf build, which checks the bound itself, and the
        sign-off goal ``pass_bound_excess_cycles``
-     - Bench run passes. The goal passes at -139 cycles (runs 008 and 009).
+     - Bench run passes. The goal passes at -139 cycles (runs 008, 009 and 011).
    * - 9
      - The drain's read loop is four beats deep. With a two-entry skid buffer, ``node_tready`` low for three cycles
        loses record 7 while records 5 and 6 fill the output register and the skid.
@@ -116,7 +116,7 @@ Sign-off run 009 on the routed design covers the timing, crossings and goal rows
      - A stage of its own, with the predecessor candidates delayed to match. With the list select's own register,
        L = 2R + 12.
      - Sign-off setup timing at SS, and every bench run failing a build over its pass bound
-     - Bench runs pass. Sign-off setup slack at SS is +25.6 ps on the routed design (run 009).
+     - Bench runs pass. Sign-off setup slack at SS is +5.0 ps on the routed design after the leakage recovery (run 011).
    * - 11
      - The SRAM inputs need 55 ps of hold at FF against about 36 ps of flop clock-to-output, which costs about 1,500
        hold buffers in the channels.
@@ -126,7 +126,8 @@ Sign-off run 009 on the routed design covers the timing, crossings and goal rows
      - Clock-tree run 004: the SRAM clocks lead their channel registers by 16 to 40 ps at SS, and 1,767 hold
        buffers were inserted in all. Sign-off run 008 found two node bank write-data inputs 0.8 ps short at FF. With
        the clock nets routed as clocks and a 15 ps hold margin at global route, sign-off hold at FF is +3.5 ps
-       (run 009). These paths rest on the typical-only SRAM view and are estimates.
+       (run 009). On the 2:1 outline every hold path at FF keeps at least +4.3 ps (run 011). These paths rest on the
+       typical-only SRAM view and are estimates.
    * - 12
      - The kit's behavioural SRAM model ORs each write into the old word, so a bank written twice holds corrupt data
        in the project's own simulations.
@@ -159,7 +160,7 @@ Sign-off run 009 on the routed design covers the timing, crossings and goal rows
        loaded for 48 core cycles.
      - ``+test=core_reset`` (34 core resets swept across a status handshake, with the whole status word read after
        each), and the crossings check
-     - Bench run passes. Crossings check passes on the final netlist (runs 008 and 009).
+     - Bench run passes. Crossings check passes on the final netlist (runs 008, 009 and 011).
    * - 16
      - ``clear_errors`` could erase an error that was never read, one arriving between capture and update, and
        whether it acted once or as a level was open.
@@ -187,7 +188,7 @@ Sign-off run 009 on the routed design covers the timing, crossings and goal rows
      - The drain computes its read decision for both values of ``node_tready``, which only selects between them,
        and the root beat is flagged a cycle later for the build counter.
      - Synthesis run 001 (worst setup slack +5.3 ps without wires), and sign-off setup timing at SS
-     - Synthesis run 001 done. Sign-off setup timing at SS passes on the routed design (run 009).
+     - Synthesis run 001 done. Sign-off setup timing at SS passes on the routed design (runs 009 and 011).
    * - 19
      - The plan sized the core at 2:1 and added the 2.16 um pin margin outside it. The die, which is the block's
        boundary at the top and the SIZE of its abstract LEF, came out 246.618 x 125.550 um, 1.964:1, and stood
@@ -197,4 +198,6 @@ Sign-off run 009 on the routed design covers the timing, crossings and goal rows
        124.470 um, core 244.620 x 120.150 um. The keep-out is measured on the die.
      - Floorplan check (die aspect and area against the limits, with a stretched-die fault case), the sign-off
        goals ``die_area_um2`` and ``die_aspect_ratio``, and the views check (LEF SIZE)
-     - Floorplan check passes on the new floorplan and fails on the stretched die.
+     - Floorplan check passes on the final layout of run 011 and fails on the stretched die. The sign-off goals pass
+       at 30,986 um\ :sup:`2` and 2.0 (runs 010 and 011), and the views check finds the LEF SIZE equal to the die
+       (run 011).

@@ -644,8 +644,10 @@ with slack above the setup margin is tried alone. The margins are:
    * - Setup at SS
      - 5 ps
      - The flow's extraction and the sign-off command's gave the same worst setup slack at SS within 0.1 ps in runs
-       008 and 009 (+26.7 and +25.6 ps both ways) and the same worst hold slack at FF (-0.8 and +3.5 ps). The
-       recovery moves thousands of paths close to the margin, so it keeps 50 times that difference.
+       008 and 009 (+26.7 and +25.6 ps both ways) and the same worst hold slack at FF (-0.8 and +3.5 ps), and
+       within 0.2 ps in run 010 (+19.4 against +19.2 ps). The recovery moves thousands of paths close to the
+       margin, so it keeps 25 times that difference. In run 011 the flow read +5.0 ps after the recovery and the
+       sign-off command +5.009 ps.
    * - Hold at SS and FF
      - 2 ps
      - As the ECO stage. An endpoint already under it may not lose more than 0.25 ps, the drift that far swaps cause

@@ -5,7 +5,7 @@ Runs
 Each row is one run of the flow or of the sign-off command that decided something. WNS, TNS and hold are the worst
 setup slack, total negative setup slack and worst hold slack at SS in the ``func`` mode unless the record says
 otherwise. Overflow is the global router's, DRC the detailed router's violation count, and area the standard-cell
-area without the SRAMs. ``runs/signoff.csv`` holds the main figures of run 009, written by ``make signoff
+area without the SRAMs. ``runs/signoff.csv`` holds the main figures of the last run that renewed it, written by ``make signoff
 SIGNOFF_ARGS=--record``, and the sign-off command's ``record`` check compares later runs with it.
 
 .. list-table::
@@ -101,3 +101,21 @@ SIGNOFF_ARGS=--record``, and the sign-off command's ``record`` check compares la
      - 0
      - 0
      - 7,616
+   * - `010 <010_outline_2to1.rst>`_
+     - 501aa6e
+     - 2:1 die, clean build and full sign-off, 8 checks failed on shared names
+     - +19.2
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 7,619
+   * - `011 <011_release_1_0.rst>`_
+     - ecf5117
+     - release 1.0: leakage recovery, views, clean build and full sign-off, SIGNOFF PASS
+     - +5.0
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 7,619

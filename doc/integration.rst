@@ -1,0 +1,267 @@
+============================
+Roach-PLOC integration notes
+============================
+
+Roach-PLOC (``roach_ploc``) is the clustering engine of the BVH builder, one flat hard macro on ASAP7 with six
+``fakeram_256x128`` SRAMs. The GPU carries twelve copies, one in each ray-tracing cluster. Each copy takes leaves
+from the sort unit on its west edge, returns node records to the BVH writer from its east edge, and joins the
+register ring on its north edge. What the ports do is specified in the Roach-PLOC interface specification, and the
+design in the Roach-PLOC design plan.
+
+Outline and layers
+==================
+
+The block is a rectangle of 248.940 x 124.470 um (30,986 um\ :sup:`2`, 2:1) with its long side east-west and its
+origin at the south-west corner (0, 0). Every coordinate below is in um from that origin. The core, 244.620 x
+120.150 um, runs from (2.160, 2.160) to (246.780, 122.310), inside a 2.16 um pin margin that holds only the wires
+from the pins to the core. Place the block unrotated, because its supply pins are on M9, which is vertical in the
+kit.
+
+The SRAMs form three islands, placed from west to east in the order of the data flow. All six columns stand on the
+core's south edge at y 2.160 to 86.160, and standard cells fill the rows above them. Each island's low bank is
+mirrored (MY) and its high bank is not (R0), and their pins face the channel between them. The clustering logic
+fills the core between the list A and list B islands, around the monitor keep-out.
+
+====== ========================== =============== =========================== ===============
+Island Low bank                   x               High bank                   x
+====== ========================== =============== =========================== ===============
+List A ``u_list_a_low.u_ram``     2.160-18.880    ``u_list_a_high.u_ram``     36.880-53.600
+List B ``u_list_b_low.u_ram``     143.900-160.620 ``u_list_b_high.u_ram``     178.620-195.340
+Node   ``u_node_low.u_ram``       195.340-212.060 ``u_node_high.u_ram``       230.060-246.780
+====== ========================== =============== =========================== ===============
+
+====== ==============================================================================================
+Layer  Use inside the block
+====== ==============================================================================================
+M1     Cell pins and followpin rails
+M2     Followpin rails and signal wires
+M3-M7  Signal wires, with clocks on M4-M7. The specification allows signals on M1-M7, and the router
+       uses M2-M7
+M5-M7  Supply straps: M5 vertical at 5.4 um pitch, M6 horizontal at 5.4 um, M7 vertical at 10.8 um
+M8     Supply straps, horizontal, across the core at 21.6 um pitch
+M9     Supply straps, which are the VDD and VSS pins
+====== ==============================================================================================
+
+The block fills every layer from M1 to M9, and the top routes no signal over it. The only shapes that you add inside
+the outline are your supply straps onto the M9 pins and the monitor in its keep-out.
+
+Pins
+====
+
+West and east pins are about 0.90 um apart, and north and south pins about 1.08 um. In front of the SRAM columns
+(y 2.160 to 86.160) the west and east pins use M6, because the columns block M1 to M4. Above the columns they use
+M4. North and south pins alternate between M5 and M7. The abstract LEF gives every pin's exact place. The sort unit
+abuts the west edge, and its leaf pins should meet these on the same layers and tracks.
+
+===== ============================================================ ===== ====== ================
+Edge  Ports                                                        Count Layer  Span
+===== ============================================================ ===== ====== ================
+West  ``leaf_tdata[91:0]``                                         92    M6     y 3.600-85.712
+West  ``leaf_tdata[127:92]``, ``_tlast``, ``_tready``, ``_tvalid``   39    M4     y 86.604-120.876
+East  ``node_tdata[91:0]``                                         92    M6     y 3.664-85.776
+East  ``node_tdata[127:92]``, ``_tlast``, ``_tready``, ``_tvalid``   39    M4     y 86.652-120.924
+North ``ring_clk``                                                 1     M5     x 164.844
+North ``ring_in_capture``, ``_data``, ``_shift``, ``_update``      4     M5, M7 x 165.840-169.068
+North ``ring_out_capture``, ``_data``, ``_shift``, ``_update``     4     M5, M7 x 170.192-173.388
+North ``ring_rst_n``                                               1     M7     x 174.480
+South ``core_clk``                                                 1     M5     x 112.572
+South ``core_rst_n``                                               1     M7     x 113.552
+South ``scan_enable``                                              1     M5     x 114.732
+South ``scan_in[9:0]``                                             10    M5, M7 x 115.856-125.532
+South ``scan_out[9:0]``                                            10    M5, M7 x 126.608-136.332
+===== ============================================================ ===== ====== ================
+
+The ring pins stand above the list B island, where the build controller and the ring register are placed, and the
+clock, reset and scan pins at the middle of the south edge. Every output is driven from a register, and no input
+reaches an output without passing one. The block was closed with ``BUFx4_ASAP7_75t_R`` driving the leaf and node
+inputs, clocks, resets and scan inputs, and ``BUFx2_ASAP7_75t_R`` driving the ring inputs. Its outputs were timed into
+4 fF on ``leaf_tready`` and 10 fF on the others. Keep your drivers at least that strong and your loads within those.
+
+Power
+=====
+
+The supply pins are the block's M9 straps, 1.6 um wide, running over the core's full height (y 2.151 to 122.319).
+Each net repeats every 21.6 um, 5.4 um from the core's west edge, with VDD 3.2 um east of VSS.
+
+===== ===== ===================== ======== ======
+Net   Pins  Centres, x            Pitch    Width
+===== ===== ===================== ======== ======
+VSS   12    7.560 to 245.160      21.6 um  1.6 um
+VDD   11    10.760 to 226.760     21.6 um  1.6 um
+===== ===== ===================== ======== ======
+
+Below the pins the block's grid runs M8 straps across its width at the same pitch, then M7, M6 and M5 straps and
+the M1 and M2 rails. Strap onto every pin. The simplest way is a top M9 grid of the same pitch, with the block placed
+so that each pin lies under one of your straps. Your M8 must stop at the outline.
+
+The block's static drop, from the M9 pins to the cells, was 1.01% (7.0 mV) of 0.7 V on each rail at TT in run 011
+(release 1.0), against the 3% per rail that the specification gives the block. The analysis held every pin at the
+supply and counted each SRAM at 5 mW, and the block drew 70.6 mW on the workload run, about 101 mA per rail. Your
+grid's drop down to the pins adds to the block's. If the GPU holds the whole path from its bumps to the cells to 3%,
+your grid has 1.99% (14.0 mV) per rail.
+
+Clocks
+======
+
+========== ========== =================== ======== ======================================================
+Clock      Pin        Period, func        Shift    Sinks
+========== ========== =================== ======== ======================================================
+core_clk   south, M5  889 ps (SS)         10 ns    Every register outside the ring logic, and the SRAMs
+ring_clk   north, M5  10 ns               10 ns    The ring register and the ring side of the crossings
+========== ========== =================== ======== ======================================================
+
+The two clocks are asynchronous. The block's constraints take 27 ps of setup and 8 ps of hold uncertainty on both.
+The latencies below run from the clock pin to the registers' clock pins, with the SRAMs left out. The SRAM clock
+pins are placed about 30 ps ahead of their bank registers.
+
+=================== ========== ========== ==========
+Mean latency        SS         TT         FF
+=================== ========== ========== ==========
+``core_clk``        288.4 ps   213.3 ps   172.0 ps
+``ring_clk``        135.9 ps   98.3 ps    78.0 ps
+=================== ========== ========== ==========
+
+These are the sign-off command's figures in run 011 (release 1.0). It measured 65.1 ps of skew among the ``core_clk``
+registers, and the registers on port paths within 20.0 ps of the mean, against a window of 44.5 ps (5% of the
+period). The clock slew at the registers is 42.0 ps at TT.
+
+Every port budget in the constraints counts from the mean clock arrival at the block's registers, not from the clock
+pin. The 355 ps of the leaf inputs, for example, run from the clock edge as it reaches the mean register to the data
+at the pin. The budgets therefore hold in the top only when the edge reaches your registers at both ends of a stream
+(the sort unit and the BVH writer) at the same time as the block's mean. Treat the ``core_clk`` pin as a sink with an
+insertion delay of the mean latency at each corner, and balance your tree against that.
+
+Any skew that remains comes out of your side. Where your launching register is clocked late or your capturing
+register early, you lose that much setup time. Where your launching register is clocked early or your capturing
+register late, your path needs that much more minimum delay for hold, because every port's minimum delay in the
+constraints is 0. The Liberty models time each port from the clock pin with the block's latency inside, and your
+timing sees this skew directly.
+
+The same holds for ``ring_clk``. A hop from one block's ``ring_out_*`` to the next block's ``ring_in_*`` leaves 1 ns
+of the 10 ns period after the two 4.5 ns budgets, less the uncertainty and the skew between the two blocks' mean
+arrivals. Every copy has the same latency, and balancing the twelve ``ring_clk`` pins to one arrival removes that
+skew.
+
+Resets
+======
+
+Each reset pin is asynchronous and active low, and enters its domain through a two-flop synchronizer. The domain's
+registers take their reset values by the fourth edge of its clock after the pin falls, and run from the fourth edge
+after it rises at the latest. Hold each reset low for at least 4 cycles of its clock. The block bounds the path from
+each pin to its synchronizer, and the reset needs no timing from you. ``core_rst_n`` is the cluster's reset of the
+core clock domain. The same signal must reset the sort unit and the BVH writer, so that both streams restart at a
+build boundary.
+
+================================ ============ ====================================================================
+Port                             Core reset   After it
+================================ ============ ====================================================================
+``leaf_tready``                  0            Rises when ``start`` is set. The next accepted beat starts a build
+``node_tvalid``                  0            Rises with record 0 of the next build
+``node_tdata``, ``node_tlast``   0            Hold 0 until the first beat
+``ring_out_*``                   unaffected   ``core_reset`` reads 1 within about 163 ns of the release
+================================ ============ ====================================================================
+
+A beat accepted on or before the edge at which the block enters reset belongs to the abandoned build, and none of
+that build's node records is sent afterwards. A ring reset alone clears ``start`` and holds ``ring_out_*`` low, while
+the build in progress completes and drains. No new build starts until ``start`` is set again.
+
+At power-on, follow this order:
+
+1. Start both clocks and hold ``core_rst_n`` (with the sort unit and the BVH writer) and ``ring_rst_n`` low together.
+2. Release ``ring_rst_n`` after at least 4 ``ring_clk`` cycles, and ``core_rst_n`` no earlier than 4 ``ring_clk``
+   cycles after ``ring_rst_n`` fell. ``start`` reaches the core through a synchronizer without reset, and must be
+   cleared before the core runs.
+3. Set ``start`` over the ring (capture, shift, update). ``leaf_tready`` follows within 4 ``core_clk`` cycles of the
+   update edge, and the sort unit may send from then on.
+4. Read the ``core_reset`` bit, which is set by the power-on reset, and clear it with ``clear_errors``.
+
+Monitor keep-out
+================
+
+The keep-out for the cluster's process and thermal monitor is the square from (87.576, 50.235) to (111.576, 74.235),
+24 x 24 um, centred at mid-height and at 40% of the die width from the west edge. Inside it the block has no cell,
+wire or supply shape on M1 to M5, and the abstract LEF has no obstruction there on those layers. The block's signal
+wires cross it on M6 and M7, and its supply straps cross it on M6 to M9.
+
+====== ==================================================================================================
+Layer  Block supply shapes over the square
+====== ==================================================================================================
+M6     Five horizontal VSS and VDD pairs, 0.288 um wide, every 5.4 um from y 51.1-51.8 to 72.7-73.4
+M7     Two vertical VSS and VDD pairs, 0.544 um wide, at x 91.0-92.7 and 101.8-103.5
+M8     VSS at y 49.960-51.560 and 71.560-73.160, VDD at y 53.160-54.760
+M9     The VSS pin at x 93.160-94.760 and the VDD pin at x 96.360-97.960
+====== ==================================================================================================
+
+Place the monitor inside the square as part of the top, with its cells and wires on M1 to M5. The block surrounds
+the square on M1 to M5. The monitor's signals and supply therefore come down into the square from above, through
+M6 and M7, where the abstract LEF shows the tracks that the block's wires leave free, and between the M8 straps. Of
+the block's straps over the square only the two on M9 are pins.
+
+Scan
+====
+
+Every flop is a scan flop, in ten chains ordered by placement. Chains 0 to 8 hold the ``core_clk`` flops, cut into
+nine stripes of equal count from west to east, and chain 9 holds the ``ring_clk`` flops alone. The lengths are
+those of run 011 (release 1.0).
+
+===== ========== ===================================== ================ ==============
+Chain Clock      Ports                                 Flops            Inverting
+===== ========== ===================================== ================ ==============
+0     core_clk   ``scan_in[0]``, ``scan_out[0]``       669              yes
+1     core_clk   ``scan_in[1]``, ``scan_out[1]``       670              no
+2     core_clk   ``scan_in[2]``, ``scan_out[2]``       670              no
+3     core_clk   ``scan_in[3]``, ``scan_out[3]``       668              no
+4     core_clk   ``scan_in[4]``, ``scan_out[4]``       667              yes
+5     core_clk   ``scan_in[5]``, ``scan_out[5]``       668              no
+6     core_clk   ``scan_in[6]``, ``scan_out[6]``       668              no
+7     core_clk   ``scan_in[7]``, ``scan_out[7]``       666              no
+8     core_clk   ``scan_in[8]``, ``scan_out[8]``       669              yes
+9     ring_clk   ``scan_in[9]``, ``scan_out[9]``       95               yes
+===== ========== ===================================== ================ ==============
+
+``scan_enable`` is static in each mode: hold it at 0 in func and at 1 in shift. At 1 it selects every flop's scan
+input and opens every clock gate. The block drives it through a buffer tree of its own whose delay is not timed.
+Change it only between shift and capture, and let it settle for one 10 ns cycle before the next edge. Shift runs
+both clocks at 10 ns (100 MHz), and ``scan_in`` and ``scan_out`` have 4.5 ns budgets, counted from the mean clock
+arrival like every other port. In func they stay timed, with the node stream's 445 ps on the ``core_clk`` chains and
+the ring's 4.5 ns on the ring chain.
+
+The scan flops are ``SDFH`` cells, which have only an inverted output (QN). Every flop therefore passes its bit on
+inverted. A chain of odd length delivers ``scan_out`` inverted from ``scan_in``, and flop p of a chain,
+counted from 0 at ``scan_in``, shows the bit shifted into it inverted on QN when p is even. The chain description that
+the place stage writes lists each chain's flops in order and whether it inverts. The scan shift simulation takes
+both into account, and your pattern generation must too.
+
+No lockup latch is needed. No chain mixes clocks, the ring chain has ports of its own, and the two clocks may run
+in shift with any phase between them. Every shift path within a chain is timed in the shift mode at SS and FF. No
+chain ends on a synchronizer's first stage, and each ends on a flop that reset sets, which keeps ``scan_out`` known
+after reset in func.
+
+Views
+=====
+
+``make views`` writes the hand-off views into ``build/roach_ploc/views/``.
+
+============ ============================ ======================== ==============================================
+View         File                         Corner or mode           Contents
+============ ============================ ======================== ==============================================
+GDS          ``roach_ploc.gds``                                    The layout, with the SRAMs as empty cells
+Abstract LEF ``roach_ploc.lef``                                    Outline, pins and obstructions
+Netlist      ``roach_ploc.v``                                      Routed, with scan, without taps and fillers
+SPEF         ``roach_ploc.spef``          SS and FF                The routed wires, from the kit's one rule set
+SDC          ``roach_ploc.func.sdc``      func                     The block's constraints and port budgets
+SDC          ``roach_ploc.shift.sdc``     shift                    The block's constraints and port budgets
+Liberty      ``roach_ploc_ss.lib``        SS, 0.63 V, 100 C, func  Port timing on the extracted wires
+Liberty      ``roach_ploc_ff.lib``        FF, 0.77 V, 0 C, func    Port timing on the extracted wires
+============ ============================ ======================== ==============================================
+
+The GDS holds the kit's cells as instances and the SRAMs as empty cells, because the kit has no layout for them. The
+Liberty models come from the func constraints without their driving cells, and your own drivers set the input slews.
+They hold no shift-mode timing. For that, and for flat timing of the top, read the netlist, the SPEF and the
+two SDC files. The SDC files are the block's constraints written out on the final layout, with the reference register
+of every port budget named.
+
+The SRAM has only a typical Liberty view (0.7 V, 25 C). The block's constraints use it at SS and FF and widen its
+derate from 5% to 10% for that reason. Every path into or out of an SRAM is therefore an estimate. The block's worst
+hold slack at FF in run 011 is +4.3 ps, on a scan input. Every port is registered and no port path passes through an
+SRAM, which keeps the Liberty models' arcs off that view. The block's power counts each SRAM at its stated 5 mW.
