@@ -238,12 +238,14 @@ and the check's clock-to-output and setup figures are the largest entries of eac
 What was not covered: the DRC deck ran on 65 of the die's 325 windows, which the sign-off command draws. ``equiv``
 and ``rtl`` compare with ``scan_enable`` at 0, and leave the scan outputs to the scan shift simulation. Power leaves
 out glitches and takes the SRAMs at their stated figures. Hold at FF (+4.3 ps) and every path through an SRAM rest on
-its typical-only view. The recovery stage's own shift-mode timing read more hold slack (+51.1 ps at SS, +5.8 ps at
-FF) than the sign-off command (+24.0 and +4.3 ps). The sign-off command's worst hold paths are a D input in shift
-and a scan input in func, so it keeps checks that OpenSTA leaves out under the mode's case analysis on
-``scan_enable``. That is the likely cause, and it was not confirmed further. The recovery only slows data cells,
-which lengthens hold paths rather than shortening them apart from drifts of hundredths of a ps, and the sign-off
-command timed both modes on the result.
+its typical-only view. The recovery stage's own shift-mode timing read more hold slack
+(+51.1 ps at SS, +5.8 ps at FF) than the sign-off command (+24.0 and +4.3 ps). The sign-off command's worst hold
+endpoints are ``loader_write_word[82]_reg/D`` from ``leaf_tdata[82]`` at SS and ``list_b_write_data[13]_reg/SI`` at
+FF in both modes. A probe in the stage's shift session on the final layout found no path to either pin, while the D
+input of ``list_b_write_data[13]_reg`` was timed (+49.2 ps at FF). The stage's shift check therefore leaves out hold
+checks that the sign-off command makes, and the cause was not found. The recovery only slows data cells, which
+lengthens hold paths rather than shortening them apart from drifts of hundredths of a ps, and the sign-off command
+timed both modes on the result.
 
 .. image:: images/011_route.png
    :width: 600

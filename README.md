@@ -88,8 +88,9 @@ Open:
 - The Liberty models hold the `func` mode only, and the abstract LEF keeps every obstruction shape as drawn (71 MB),
   so that the free tracks over the keep-out show. The views check takes each Liberty table's largest entry as its
   clock-to-output and setup, not a value at one load.
-- The recovery stage's own shift-mode timing reads more hold slack than the sign-off command, probably because the
-  command keeps the checks that the mode's case analysis on `scan_enable` turns off in OpenSTA (run 011).
+- The recovery stage's own shift-mode timing reads more hold slack than the sign-off command (+5.8 against +4.3 ps at
+  FF), and finds no path to the sign-off command's worst hold endpoints (a scan input at FF, a leaf input path at
+  SS). Its shift check therefore leaves out checks that the sign-off command makes; the cause was not found (run 011).
 
 ## Using the repository
 
