@@ -235,6 +235,9 @@ The abstract LEF keeps every obstruction shape as drawn (71 MB), because the def
 wires over the keep-out into one cover and shuts the monitor's way in. The Liberty models cover the func mode only,
 and the check's clock-to-output and setup figures are the largest entries of each table, not values at one load.
 
+``.ci/run`` (``make ci``) passed on a clean clone of commit ecf5117 with an empty ``HOME`` in 957 s, 7 steps passed
+and none failed, the floorplan check's new stretched-die fault case among them.
+
 What was not covered: the DRC deck ran on 65 of the die's 325 windows, which the sign-off command draws. ``equiv``
 and ``rtl`` compare with ``scan_enable`` at 0, and leave the scan outputs to the scan shift simulation. Power leaves
 out glitches and takes the SRAMs at their stated figures. Hold at FF (+4.3 ps) and every path through an SRAM rest on
