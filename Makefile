@@ -33,12 +33,13 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 timed = /usr/bin/time -a -o $(LOGS)/stage_times.txt -f "$(1) %e s %M kB"
 
 .DELETE_ON_ERROR:
-.PHONY: synth synth-timing floorplan place cts route eco recover finish views check-views check-views-faults signoff scan-shift scan-shift-fault vt-mix vt-mix-fault ci ci-flow check-floorplan check-floorplan-faults early clean FORCE
+.PHONY: synth synth-timing floorplan place cts groute route eco recover finish views check-views check-views-faults check-timing check-timing-faults signoff scan-shift scan-shift-fault vt-mix vt-mix-fault ci ci-flow check-floorplan check-floorplan-faults early clean FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
+groute: $(BUILD)/route_global.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 recover: $(BUILD)/recover.odb
@@ -63,14 +64,17 @@ $(STAMPS)/place.hash: FORCE
 $(STAMPS)/cts.hash: FORCE
 	$(call stamp,flow/cts.tcl $(SDC),$(FUNC_SDC) $(THREADS))
 
+$(STAMPS)/groute.hash: FORCE
+	$(call stamp,flow/groute.tcl $(SDC),$(FUNC_SDC) $(THREADS))
+
 $(STAMPS)/route.hash: FORCE
-	$(call stamp,flow/route.tcl $(SDC),$(FUNC_SDC) $(THREADS))
+	$(call stamp,flow/route.tcl,$(THREADS))
 
 $(STAMPS)/eco.hash: FORCE
 	$(call stamp,flow/extract.tcl flow/eco.tcl $(SDC),$(FUNC_SDC) $(THREADS))
 
 $(STAMPS)/recover.hash: FORCE
-	$(call stamp,flow/recover.tcl flow/recover_shift.tcl scripts/vt_report.tcl $(SDC),$(FUNC_SDC) $(THREADS))
+	$(call stamp,flow/recover.tcl scripts/vt_report.tcl $(SDC),$(FUNC_SDC) $(THREADS))
 
 $(STAMPS)/finish.hash: FORCE
 	$(call stamp,flow/finish.tcl,$(THREADS))
@@ -95,8 +99,13 @@ $(BUILD)/cts.odb: $(STAMPS)/cts.hash $(BUILD)/place.odb
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call timed,cts) $(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
 
-# Route, restarting from the clock trees
-$(BUILD)/route.odb: $(STAMPS)/route.hash $(BUILD)/cts.odb
+# Route globally and repair timing on the estimated wires, restarting from the clock trees
+$(BUILD)/route_global.odb: $(STAMPS)/groute.hash $(BUILD)/cts.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call timed,groute) $(OPENROAD) -log $(LOGS)/groute.log flow/groute.tcl
+
+# Route in detail, restarting from the global route
+$(BUILD)/route.odb: $(STAMPS)/route.hash $(BUILD)/route_global.odb
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call timed,route) $(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
@@ -112,7 +121,6 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.hash $(BUILD)/route.odb
 $(BUILD)/recover.odb: $(STAMPS)/recover.hash $(BUILD)/eco.odb
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call timed,recover) $(OPENROAD) -log $(LOGS)/recover.log flow/recover.tcl
-	$(call timed,recover_shift) $(OPENROAD) -log $(LOGS)/recover_shift.log flow/recover_shift.tcl
 	CHECK_DB=$(BUILD)/eco.odb VT_REPORT=$(REPORTS)/vt_eco.rpt \
 	  $(OPENROAD) -log $(LOGS)/vt_eco.log scripts/vt_report.tcl
 	CHECK_DB=$(BUILD)/recover.odb VT_REPORT=$(REPORTS)/vt_recover.rpt \
@@ -162,6 +170,33 @@ check-views-faults: $(BUILD)/views/$(DESIGN)_ff.lib
 	  grep "^FAIL" $(LOGS)/check_views_$$fault.log; \
 	done
 
+# Time each mode on the final layout's extracted wires and hold it to the margins
+check-timing: $(BUILD)/views/$(DESIGN)_ff.lib
+	@mkdir -p $(REPORTS)
+	@for mode in func shift; do \
+	  CHECK_MODE=$$mode CHECK_DB=$(BUILD)/final/$(DESIGN).odb CHECK_SPEF=$(BUILD)/views/$(DESIGN).spef \
+	    CHECK_REPORT=$(REPORTS)/timing_$$mode.rpt $(OPENROAD) -log $(LOGS)/check_timing_$$mode.log scripts/check_timing.tcl \
+	    || exit 1; \
+	done
+
+# Show that the shift timing check fails with its scan hops shortened and with the port held at 1
+check-timing-faults: $(BUILD)/views/$(DESIGN)_ff.lib
+	@mkdir -p $(BUILD)/faults
+	CHECK_DB=$(BUILD)/final/$(DESIGN).odb FAULT=short_scan_hop FAULT_DB=$(BUILD)/faults/short_scan_hop.odb \
+	  $(OPENROAD) -log $(LOGS)/fault_short_scan_hop.log tests/timing_faults.tcl
+	@if CHECK_MODE=shift CHECK_DB=$(BUILD)/faults/short_scan_hop.odb CHECK_SPEF=$(BUILD)/views/$(DESIGN).spef \
+	    CHECK_REPORT=$(BUILD)/faults/timing_short_scan_hop.rpt \
+	    $(OPENROAD) -log $(LOGS)/check_timing_short_scan_hop.log scripts/check_timing.tcl >/dev/null; then \
+	  echo "The timing check passed the shortened scan hops"; exit 1; \
+	fi
+	@grep "^FAIL" $(LOGS)/check_timing_short_scan_hop.log
+	@if CHECK_MODE=shift CHECK_FAULT=port_case CHECK_DB=$(BUILD)/final/$(DESIGN).odb CHECK_SPEF=$(BUILD)/views/$(DESIGN).spef \
+	    CHECK_REPORT=$(BUILD)/faults/timing_port_case.rpt \
+	    $(OPENROAD) -log $(LOGS)/check_timing_port_case.log scripts/check_timing.tcl >/dev/null; then \
+	  echo "The timing check passed the shift constraints with the port held"; exit 1; \
+	fi
+	@grep "^FAIL" $(LOGS)/check_timing_port_case.log
+
 # Hold the placed design to the floorplan targets
 check-floorplan: $(BUILD)/place.odb
 	CHECK_DB=$(BUILD)/place.odb $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
@@ -169,7 +204,7 @@ check-floorplan: $(BUILD)/place.odb
 # Show that the check fails on each broken copy of the placed design
 check-floorplan-faults: $(BUILD)/place.odb
 	@mkdir -p $(BUILD)/faults
-	@for fault in rotate_macro cell_in_keepout wire_in_keepout stretch_die; do \
+	@for fault in rotate_macro cell_in_keepout wire_in_keepout wire_in_corridor wire_in_landing stretch_die; do \
 	  echo "Fault $$fault"; \
 	  FAULT=$$fault CHECK_DB=$(BUILD)/place.odb FAULT_DB=$(BUILD)/faults/$$fault.odb \
 	    $(OPENROAD) -log $(LOGS)/fault_$$fault.log tests/floorplan_faults.tcl || exit 1; \

@@ -178,13 +178,14 @@ proc repair_slew_vt {guard} {
   return $swapped
 }
 
-# Repair slew, setup at SS and hold at FF by threshold voltage alone
+# Repair slew, setup at SS and hold at both corners by threshold voltage alone
 # Cells of one function share their footprint and pins in all three threshold voltages, so a swap
 # changes no wire. Buffers would need an incremental detailed route, which on this design rerouted
-# most nets (run 007).
+# most nets (run 007). Hold keeps 6 ps for the top's flat timing, which reads hold inside the block a few
+# picoseconds worse than the block alone.
 set drivers [repair_slew_vt 20]
 set faster [swap_vt max ss 0 20]
-set slower [swap_vt min ff 2 30]
+set slower [expr {[swap_vt min ff 6 30] + [swap_vt min ss 6 30]}]
 set message "ECO: $drivers drivers moved to a faster Vt for slew, $faster cells for setup, $slower to a slower Vt for hold"
 puts $message
 set out [open $report a]

@@ -208,6 +208,45 @@ foreach net {VDD VSS} {
   }
 }
 
+# Open the monitor corridor and its landing
+# The top reaches the keep-out from the die's north edge on M7, in the slot between the two M7 strap pairs
+# around the keep-out's centre, and drops to M5 through a landing of M6 tracks just inside the keep-out's
+# north edge. Both are routing blockages from here on, so the block routes no signal there and the supply grid
+# stays as it is. Forty tracks at twice the M7 pitch hold 32 monitor wires and four spacing tracks each side.
+set corridor_width [dbu [expr {40 * 0.128}]]
+set landing_height [dbu [expr {12 * 0.064}]]
+set keepout_centre [expr {($keepout_left + $keepout_right) / 2}]
+set slot_left ""
+set slot_right ""
+foreach range [lsort -integer -index 0 [dict get $straps M7]] {
+  lassign $range strap_left strap_right
+  if {$strap_right <= $keepout_centre} {
+    set slot_left $strap_right
+  } elseif {$strap_left >= $keepout_centre && $slot_right eq ""} {
+    set slot_right $strap_left
+  }
+}
+if {$slot_left eq "" || $slot_right eq ""} {
+  error "No M7 strap slot around the keep-out's centre"
+}
+set corridor_left [expr {($slot_left + $slot_right - $corridor_width) / 2}]
+set corridor_right [expr {$corridor_left + $corridor_width}]
+set landing_bottom [expr {$keepout_top - $landing_height}]
+if {$corridor_left < $slot_left + [dbu 0.5] || $corridor_right > $slot_right - [dbu 0.5]} {
+  error "The monitor corridor does not fit the M7 strap slot"
+}
+foreach range [dict get $straps M6] {
+  if {[lindex $range 1] > $landing_bottom - [dbu 0.032] && [lindex $range 0] < $keepout_top} {
+    error "An M6 strap crosses the monitor landing"
+  }
+}
+odb::dbObstruction_create $block [$tech findLayer M7] $corridor_left $landing_bottom $corridor_right [$die yMax]
+odb::dbObstruction_create $block [$tech findLayer M6] $corridor_left $landing_bottom $corridor_right $keepout_top
+dict lappend straps M7 [list $corridor_left $corridor_right]
+puts [format "Monitor corridor on M7 %.3f %.3f %.3f %.3f um, landing on M6 and M7 up to %.3f um" \
+  [microns $corridor_left] [microns $landing_bottom] [microns $corridor_right] [microns [$die yMax]] \
+  [microns $keepout_top]]
+
 # Place the pins of an edge
 # Each pin takes the free track nearest its even share of the span, at least 0.1 um from a supply strap of
 # its layer. West and east pins use M6 where a macro column stands behind the edge, else M4. North and south

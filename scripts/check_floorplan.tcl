@@ -245,6 +245,92 @@ check keep-out {
     [microns $right] [microns $top] [summary $problems "blocked for cells and for wires on M1 to M5"]]
 }
 
+# Check the monitor corridor and its landing
+# The corridor is the M7 routing blockage that reaches the die's north edge, the landing the M6 one at the
+# keep-out's north edge. The corridor must hold 32 wires at twice the M7 pitch with a track of spacing each
+# side, run down into the keep-out between two M7 strap pairs, and carry no wire of the block on M7; the
+# landing must lie under it inside the keep-out, be at least four M6 tracks tall and carry no wire of the
+# block on M6 or M7.
+check monitor-corridor {
+  set size [dbu 24]
+  set keepout_left [expr {[$die xMin] + round(0.4 * [$die dx]) - $size / 2}]
+  set keepout_right [expr {$keepout_left + $size}]
+  set keepout_top [expr {([$die yMin] + [$die yMax]) / 2 + $size / 2}]
+  set corridor ""
+  set landing ""
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    if {$layer eq "M7" && [$box yMax] == [$die yMax]} {
+      set corridor $box
+    } elseif {$layer eq "M6"} {
+      set landing $box
+    }
+  }
+  if {$corridor eq "" || $landing eq ""} {
+    error "no M7 corridor blockage at the north edge or no M6 landing blockage"
+  }
+  set left [$corridor xMin]
+  set right [$corridor xMax]
+  set bottom [$corridor yMin]
+  set problems {}
+  if {$right - $left < [dbu [expr {34 * 0.128}]]} {
+    lappend problems [format "corridor %.3f um wide, under 34 tracks of 0.128 um" [microns [expr {$right - $left}]]]
+  }
+  if {$left < $keepout_left || $right > $keepout_right || $bottom >= $keepout_top} {
+    lappend problems "corridor does not reach down into the keep-out"
+  }
+  if {[$landing xMin] < $left || [$landing xMax] > $right || [$landing yMax] != $keepout_top
+      || [$landing yMin] < $bottom || [$landing getDY] < [dbu [expr {4 * 0.064}]]} {
+    lappend problems "landing not under the corridor at the keep-out's north edge, or under four M6 tracks"
+  }
+  set landing_box [list [$landing xMin] [$landing yMin] [$landing xMax] [$landing yMax]]
+  set corridor_box [list $left $bottom $right [$die yMax]]
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {($layer eq "M7" && [overlaps $box {*}$corridor_box]) || ($layer eq "M6" && [overlaps $box {*}$landing_box])} {
+          lappend problems "[$net getName] supply strap on $layer inside"
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    foreach shape [wire_shapes $wire] {
+      lassign $shape layers x1 y1 x2 y2
+      foreach layer $layers {
+        if {$layer eq "M7" && $x2 > $left && $x1 < $right && $y2 > $bottom} {
+          lappend problems "[$net getName] wire on M7 in the corridor"
+          break
+        }
+        if {$layer eq "M6" && $x2 > [lindex $landing_box 0] && $x1 < [lindex $landing_box 2]
+            && $y2 > [lindex $landing_box 1] && $y1 < [lindex $landing_box 3]} {
+          lappend problems "[$net getName] wire on M6 in the landing"
+          break
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M7" && [overlaps $box {*}$corridor_box]} {
+          lappend problems "pin [$bterm getName] on M7 in the corridor"
+        }
+      }
+    }
+  }
+  list [expr {[llength $problems] == 0}] [format "corridor on M7 %.3f %.3f %.3f %.3f um (%d tracks of 0.128 um), landing on M6 and M7 %.3f um tall; %s" \
+    [microns $left] [microns $bottom] [microns $right] [microns [$die yMax]] [expr {($right - $left) / [dbu 0.128]}] \
+    [microns [$landing getDY]] [summary $problems "free of the block's wires"]]
+}
+
 # Check the pin edges and layers
 # A west or east pin stands behind a macro column when the column is flush with that edge of the core. Ring
 # pins stand between the list A and node islands, and clock, reset and scan pins in the middle third.

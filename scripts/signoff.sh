@@ -56,6 +56,8 @@ check reset_simulation bash scripts/reset_sim -netlist $final/roach_ploc.v -out 
 check views env VIEWS_DIR=$build/views CHECK_DB=$final/roach_ploc.odb \
   openroad -no_init -exit -threads 4 scripts/check_views.tcl
 check views_faults make --no-print-directory check-views-faults THREADS="$threads"
+check timing make --no-print-directory check-timing THREADS="$threads"
+check timing_faults make --no-print-directory check-timing-faults THREADS="$threads"
 
 if [ "$failed" -ne 0 ]; then
   echo "Failed: ${names[*]}"

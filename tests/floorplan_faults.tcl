@@ -48,6 +48,43 @@ switch $fault {
     $encoder end
     puts "Routed [$net getName] on M3 through the keep-out"
   }
+  wire_in_corridor {
+    # Route a net down the middle of the monitor corridor on M7
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq "M7"} {
+        set corridor $box
+      }
+    }
+    set x [expr {([$corridor xMin] + [$corridor xMax]) / 2}]
+    set y [expr {[$corridor yMax] - 5000}]
+    set net [lindex [$block getNets] 0]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath [[ord::get_db_tech] findLayer M7] ROUTED
+    $encoder addPoint $x [expr {$y - 2000}]
+    $encoder addPoint $x [expr {$y + 2000}]
+    $encoder end
+    puts "Routed [$net getName] on M7 through the monitor corridor"
+  }
+  wire_in_landing {
+    # Route a net across the monitor landing on M6
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        set landing $box
+      }
+    }
+    set y [expr {([$landing yMin] + [$landing yMax]) / 2}]
+    set net [lindex [$block getNets] 0]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath [[ord::get_db_tech] findLayer M6] ROUTED
+    $encoder addPoint [expr {[$landing xMin] - 1000}] $y
+    $encoder addPoint [expr {[$landing xMax] + 1000}] $y
+    $encoder end
+    puts "Routed [$net getName] on M6 across the monitor landing"
+  }
   stretch_die {
     set die [$block getDieArea]
     set width [expr {[$die dx] - [ord::microns_to_dbu 2.32]}]
