@@ -33,7 +33,7 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 timed = /usr/bin/time -a -o $(LOGS)/stage_times.txt -f "$(1) %e s %M kB"
 
 .DELETE_ON_ERROR:
-.PHONY: synth synth-timing floorplan place cts groute route eco recover finish views check-views check-views-faults check-timing check-timing-faults signoff scan-shift scan-shift-fault vt-mix vt-mix-fault ci ci-flow check-floorplan check-floorplan-faults early clean FORCE
+.PHONY: synth synth-timing floorplan place cts groute route eco recover finish views check-views check-views-faults check-timing check-timing-faults hold-loss signoff scan-shift scan-shift-fault vt-mix vt-mix-fault ci ci-flow check-floorplan check-floorplan-faults early clean FORCE
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan.odb
@@ -196,6 +196,15 @@ check-timing-faults: $(BUILD)/views/$(DESIGN)_ff.lib
 	  echo "The timing check passed the shift constraints with the port held"; exit 1; \
 	fi
 	@grep "^FAIL" $(LOGS)/check_timing_port_case.log
+
+# Measure the hold that endpoints lose from the global route's estimate to the extracted wires
+hold-loss: $(BUILD)/eco.odb
+	@mkdir -p $(REPORTS)
+	CHECK_DB=$(BUILD)/route_global.odb HOLD_PARASITICS=global HOLD_OUT=$(REPORTS)/hold_global.tsv \
+	  $(OPENROAD) -log $(LOGS)/hold_global.log scripts/hold_slacks.tcl
+	CHECK_DB=$(BUILD)/route.odb HOLD_PARASITICS=$(BUILD)/eco/route.spef HOLD_OUT=$(REPORTS)/hold_extracted.tsv \
+	  $(OPENROAD) -log $(LOGS)/hold_extracted.log scripts/hold_slacks.tcl
+	tclsh scripts/hold_loss.tcl $(REPORTS)/hold_global.tsv $(REPORTS)/hold_extracted.tsv | tee $(REPORTS)/hold_loss.rpt
 
 # Hold the placed design to the floorplan targets
 check-floorplan: $(BUILD)/place.odb
