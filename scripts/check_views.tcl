@@ -663,38 +663,530 @@ check lef-keepout {
     $checked [summary $problems "none over the keep-out"]]
 }
 
-# Check that the monitor can be reached from above
-# Its wires come down through M6 and M7, so each layer must leave at least two pitches of the keep-out free of
-# obstructions across its whole span.
-check lef-keepout-access {
+# Check the size of the abstract
+check lef-file-size {
+  set bytes [file size $views/roach_ploc.lef]
+  list [expr {$bytes < 1000000}] [format "%d bytes, %s" $bytes [expr {$bytes < 1000000 ? "under 1 MB" : "over 1 MB"}]]
+}
+
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+proc rect_set {rects} {
+  set sets [odb::Polygon90Sets]
+  foreach rect $rects {
+    $sets push [odb::newSetFromRect {*}$rect]
+  }
+  return [odb::orSets $sets]
+}
+
+proc set_rects {set} {
+  return [lmap rect [odb::getRectangles $set] {list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]}]
+}
+
+proc micron_box {rect} {
+  return [format "%.3f %.3f %.3f %.3f" {*}[lmap edge $rect {ord::dbu_to_microns $edge}]]
+}
+
+# Find the monitor's openings in the database
+# The keep-out is the hard placement blockage and the M1 to M5 obstructions on it, the corridor the M7 obstruction
+# that touches the north edge, and the landing the M6 obstruction. The corridor must run down onto the keep-out
+# and the landing must fill the corridor's foot up to the keep-out's top edge, or the top has no way in.
+check openings {
   set problems {}
-  set figures {}
-  foreach {layer low high along} [list M6 $bottom $top y M7 $left $right x] {
-    set intervals {}
-    foreach {x1 y1 x2 y2} [expr {[dict exists $lef obstructions $layer] ? [dict get $lef obstructions $layer] : {}}] {
-      if {[dbu $x1] < $right && [dbu $x2] > $left && [dbu $y1] < $top && [dbu $y2] > $bottom} {
-        lappend intervals [expr {$along eq "y" ? [list [dbu $y1] [dbu $y2]] : [list [dbu $x1] [dbu $x2]]}]
-      }
-    }
-    set free 0
-    set reached $low
-    foreach interval [lsort -integer -index 0 $intervals] {
-      lassign $interval start end
-      if {$start > $reached} {
-        set free [expr {$free + min($start, $high) - $reached}]
-      }
-      set reached [expr {max($reached, $end)}]
-    }
-    if {$reached < $high} {
-      set free [expr {$free + $high - $reached}]
-    }
-    set pitch [[$tech findLayer $layer] getPitch]
-    lappend figures [format "%.3f um free on %s" [ord::dbu_to_microns $free] $layer]
-    if {$free < 2 * $pitch} {
-      lappend problems "$layer covers the keep-out"
+  set hard {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  list [expr {[llength $problems] == 0}] "[join $figures {, }]; [summary $problems {reachable from above}]"
+  if {[llength $hard] != 1} {
+    error "[llength $hard] hard placement blockages in the database"
+  }
+  set keepout_box [lindex $hard 0]
+  set keepout_layers {}
+  set corridors {}
+  set landings {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$layer in {M1 M2 M3 M4 M5} && $rect eq $keepout_box} {
+      lappend keepout_layers $layer
+    } elseif {$layer eq "M7" && [$box yMax] == [$die yMax]} {
+      lappend corridors $rect
+    } elseif {$layer eq "M6"} {
+      lappend landings $rect
+    } else {
+      lappend problems "unexpected obstruction on $layer at [micron_box $rect] um"
+    }
+  }
+  if {[lsort $keepout_layers] ne {M1 M2 M3 M4 M5}} {
+    error "keep-out obstructions on [lsort $keepout_layers], not exactly M1 to M5"
+  }
+  if {[llength $corridors] != 1 || [llength $landings] != 1} {
+    error "[llength $corridors] M7 corridors and [llength $landings] M6 landings in the database"
+  }
+  lassign $keepout_box keepout_left keepout_bottom keepout_right keepout_top
+  set corridor [lindex $corridors 0]
+  set landing [lindex $landings 0]
+  lassign $corridor corridor_left corridor_bottom corridor_right
+  if {$corridor_left < $keepout_left || $corridor_right > $keepout_right || $corridor_bottom >= $keepout_top
+      || $corridor_bottom < $keepout_bottom} {
+    lappend problems "the corridor does not end over the keep-out"
+  }
+  if {$landing ne [list $corridor_left $corridor_bottom $corridor_right $keepout_top]} {
+    lappend problems "the landing [micron_box $landing] um does not fill the corridor's foot to the keep-out's top"
+  }
+  set openings {}
+  foreach layer {M1 M2 M3 M4 M5} {
+    lappend openings [list keep-out $layer $keepout_box]
+  }
+  lappend openings [list corridor M7 $corridor] [list landing M6 $landing] [list landing M7 $landing]
+  list [expr {[llength $problems] == 0}] [format "keep-out %s on M1 to M5, corridor %s on M7, landing %s on M6 um; %s" \
+    [micron_box $keepout_box] [micron_box $corridor] [micron_box $landing] [summary $problems "as expected"]]
+}
+
+# Check that the abstract leaves every opening open
+# An obstruction is allowed inside an opening only over one of the block's supply shapes.
+check lef-openings {
+  # Collect the block's supply shapes
+  # A via counts with its outline on both of its metal layers.
+  set supply_shapes [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set box_layers [list [$via getBottomLayer] [$via getTopLayer]]
+        } else {
+          set box_layers [list [$box getTechLayer]]
+        }
+        foreach layer $box_layers {
+          dict lappend supply_shapes [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+
+  # Look for obstructions and signal pins inside
+  set problems {}
+  set signal_pins [signal_pins $lef]
+  foreach opening $openings {
+    lassign $opening name layer box
+    set supply [rect_set [expr {[dict exists $supply_shapes $layer] ? [dict get $supply_shapes $layer] : {}}]]
+    set obstructions [expr {[dict exists $lef obstructions $layer] ? [dict get $lef obstructions $layer] : {}}]
+    foreach {x1 y1 x2 y2} $obstructions {
+      set rect [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+      if {![overlaps $rect $box]} {
+        continue
+      }
+      set inside [odb::andSet [odb::newSetFromRect {*}$rect] [odb::newSetFromRect {*}$box]]
+      if {[llength [set_rects [odb::subtractSet $inside $supply]]] > 0} {
+        lappend problems "OBS $layer $x1 $y1 $x2 $y2 in the $name"
+      }
+    }
+    foreach pin $signal_pins {
+      foreach shape [dict get $lef pins $pin shapes] {
+        lassign $shape shape_layer x1 y1 x2 y2
+        if {$shape_layer eq $layer && [overlaps [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]] $box]} {
+          lappend problems "pin $pin on $layer in the $name"
+        }
+      }
+    }
+  }
+  list [expr {[llength $problems] == 0}] \
+    "[llength $openings] openings by layer; [summary $problems {no OBS and no signal pin inside, apart from supply shapes}]"
+}
+
+# Check that the covers leave each signal pin its spacing
+check lef-pin-access {
+  set problems {}
+  set count 0
+  foreach pin [signal_pins $lef] {
+    foreach shape [dict get $lef pins $pin shapes] {
+      lassign $shape layer x1 y1 x2 y2
+      if {![dict exists $lef obstructions $layer]} {
+        continue
+      }
+      incr count
+      set spacing [[$tech findLayer $layer] getSpacing]
+      set rect [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+      foreach {ox1 oy1 ox2 oy2} [dict get $lef obstructions $layer] {
+        set dx [expr {max(0, [dbu $ox1] - [lindex $rect 2], [lindex $rect 0] - [dbu $ox2])}]
+        set dy [expr {max(0, [dbu $oy1] - [lindex $rect 3], [lindex $rect 1] - [dbu $oy2])}]
+        if {$dx * $dx + $dy * $dy < $spacing * $spacing} {
+          lappend problems "OBS $layer $ox1 $oy1 $ox2 $oy2 within [ord::dbu_to_microns $spacing] um of $pin"
+        }
+      }
+    }
+  }
+  list [expr {$count > 0 && [llength $problems] == 0}] \
+    "$count signal pin shapes; [summary $problems {each at least the layer's minimum spacing from every OBS}]"
+}
+
+# List a routed wire's patches as offsets from their points, in order
+# The decoder's getRect takes output arguments that Tcl cannot pass, so the offsets are read from the wire's data,
+# where each patch is opcode 14 followed by three operands.
+proc wire_patches {wire} {
+  set offsets {}
+  set count [$wire length]
+  for {set index 0} {$index < $count} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      for {set operand 0} {$operand < 4} {incr operand} {
+        lappend offsets [$wire getData [expr {$index + $operand}]]
+      }
+    }
+  }
+  return $offsets
+}
+
+# List a routed wire's shapes as {layer x1 y1 x2 y2}
+# Segments get half the wire's width on each side and at each end, unless the point gives its own extension.
+proc wire_shapes {wire} {
+  global via_boxes
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set half 0
+  set last {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+        || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+      set layer [[$decoder getLayer] getName]
+      set half [expr {[[$decoder getLayer] getWidth] / 2}]
+      set last {}
+    } elseif {$opcode == $odb::dbWireDecoder_RULE} {
+      set half [expr {[[$decoder getRule] getWidth] / 2}]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      if {$opcode == $odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+        set extension $half
+      } else {
+        lassign [$decoder getPoint_ext] x y extension
+      }
+      if {[llength $last] == 3} {
+        lassign $last x0 y0 extension0
+        if {$y0 == $y && $x0 != $x} {
+          set ends [expr {$x0 < $x ? [list [expr {$x0 - $extension0}] [expr {$x + $extension}]]
+            : [list [expr {$x - $extension}] [expr {$x0 + $extension0}]]}]
+          lappend shapes [list $layer [lindex $ends 0] [expr {$y - $half}] [lindex $ends 1] [expr {$y + $half}]]
+        } elseif {$x0 == $x && $y0 != $y} {
+          set ends [expr {$y0 < $y ? [list [expr {$y0 - $extension0}] [expr {$y + $extension}]]
+            : [list [expr {$y - $extension}] [expr {$y0 + $extension0}]]}]
+          lappend shapes [list $layer [expr {$x - $half}] [lindex $ends 0] [expr {$x + $half}] [lindex $ends 1]]
+        }
+      }
+      set last [list $x $y $extension]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set key "$opcode [$via getName]"
+      if {![dict exists $via_boxes $key]} {
+        set boxes {}
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getType] eq "ROUTING"} {
+            lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+        dict set via_boxes $key $boxes
+      }
+      lassign $last x y
+      foreach box [dict get $via_boxes $key] {
+        lassign $box via_layer bx1 by1 bx2 by2
+        lappend shapes [list $via_layer [expr {$x + $bx1}] [expr {$y + $by1}] [expr {$x + $bx2}] [expr {$y + $by2}]]
+      }
+      set layer [[$decoder getLayer] getName]
+      set half [expr {[[$decoder getLayer] getWidth] / 2}]
+      set last [list $x $y $half]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      if {![info exists patches]} {
+        set patches [wire_patches $wire]
+      }
+      set patches [lassign $patches dx1 dy1 dx2 dy2]
+      if {$dx2 eq ""} {
+        error "[[$wire getNet] getName] has more patches than its wire data"
+      }
+      lassign $last x y
+      lappend shapes [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    }
+  }
+  return $shapes
+}
+
+# Look up the grid cells that a box touches
+proc grid_cells {layer rect} {
+  global grid
+  lassign $rect x1 y1 x2 y2
+  set cells {}
+  for {set column [expr {$x1 / $grid}]} {$column <= $x2 / $grid} {incr column} {
+    for {set row [expr {$y1 / $grid}]} {$row <= $y2 / $grid} {incr row} {
+      lappend cells "$layer $column $row"
+    }
+  }
+  return $cells
+}
+
+proc near_target {layer rect} {
+  global targets
+  foreach cell [grid_cells $layer $rect] {
+    if {[dict exists $targets $cell]} {
+      foreach target [dict get $targets $cell] {
+        if {[overlaps $rect $target]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Read the layout's shapes near the openings and the abstract's uncovered areas
+# Every wire, via, special wire and cell shape on the routing layers is read, and those that reach into an
+# opening or into an area that no OBS covers are kept for the two checks below.
+check layout-shapes {
+  set layout_read 0
+  set grid [expr {4 * $units}]
+  set via_boxes [dict create]
+  set targets [dict create]
+  set layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend layers [$layer getName]
+      if {[$layer getName] eq $top_supply_layer} {
+        break
+      }
+    }
+  }
+  set die_rect [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set uncovered [dict create]
+  foreach layer $layers {
+    set obstructions [expr {[dict exists $lef obstructions $layer] ? [dict get $lef obstructions $layer] : {}}]
+    if {[llength $obstructions] > 400000} {
+      error "[expr {[llength $obstructions] / 4}] OBS shapes on $layer, too many to merge"
+    }
+    set rects {}
+    foreach {x1 y1 x2 y2} $obstructions {
+      lappend rects [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+    }
+    dict set uncovered $layer [odb::subtractSet [odb::newSetFromRect {*}$die_rect] [rect_set $rects]]
+    set open_rects [set_rects [dict get $uncovered $layer]]
+    if {[llength $open_rects] > 20000} {
+      error "[llength $open_rects] uncovered areas on $layer, too fragmented to check"
+    }
+    foreach rect $open_rects {
+      foreach cell [grid_cells $layer $rect] {
+        dict lappend targets $cell $rect
+      }
+    }
+  }
+  foreach opening $openings {
+    lassign $opening name layer box
+    foreach cell [grid_cells $layer $box] {
+      dict lappend targets $cell $box
+    }
+  }
+
+  # Read the routed and special wires
+  set candidates {}
+  set read 0
+  foreach net [$block getNets] {
+    set kind [expr {[$net getSigType] in {POWER GROUND} ? "supply" : "signal"}]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      foreach shape [wire_shapes $wire] {
+        incr read
+        set layer [lindex $shape 0]
+        if {$layer in $layers && [near_target $layer [lrange $shape 1 4]]} {
+          lappend candidates [list [$net getName] $kind wire $layer [lrange $shape 1 4]]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        incr read
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set box_layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set box_layers [list [[$box getTechLayer] getName]]
+        }
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        foreach layer $box_layers {
+          if {$layer in $layers && [near_target $layer $rect]} {
+            lappend candidates [list [$net getName] $kind "special wire" $layer $rect]
+          }
+        }
+      }
+    }
+  }
+
+  # Read the cells' pins and obstructions
+  # A cell's shapes lie inside its outline, so a cell is opened only where its outline meets a target.
+  set master_shapes [dict create]
+  set cells 0
+  foreach inst [$block getInsts] {
+    set bbox [$inst getBBox]
+    set outline [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    set master [$inst getMaster]
+    if {![dict exists $master_shapes [$master getName]]} {
+      set shapes {}
+      foreach box [$master getObstructions] {
+        if {[[$box getTechLayer] getType] eq "ROUTING"} {
+          lappend shapes [list "" [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getType] eq "ROUTING"} {
+              lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] \
+                [$box yMax]]
+            }
+          }
+        }
+      }
+      dict set master_shapes [$master getName] $shapes
+    }
+    set shapes [dict get $master_shapes [$master getName]]
+    set touched 0
+    foreach layer [lsort -unique [lmap shape $shapes {lindex $shape 1}]] {
+      if {$layer in $layers && [near_target $layer $outline]} {
+        set touched 1
+      }
+    }
+    if {!$touched} {
+      continue
+    }
+    incr cells
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    foreach shape $shapes {
+      lassign $shape term layer x1 y1 x2 y2
+      switch $orient {
+        R0 {set rect [list [expr {[$bbox xMin] + $x1}] [expr {[$bbox yMin] + $y1}] [expr {[$bbox xMin] + $x2}] \
+          [expr {[$bbox yMin] + $y2}]]}
+        MX {set rect [list [expr {[$bbox xMin] + $x1}] [expr {[$bbox yMin] + $height - $y2}] [expr {[$bbox xMin] + $x2}] \
+          [expr {[$bbox yMin] + $height - $y1}]]}
+        MY {set rect [list [expr {[$bbox xMin] + $width - $x2}] [expr {[$bbox yMin] + $y1}] \
+          [expr {[$bbox xMin] + $width - $x1}] [expr {[$bbox yMin] + $y2}]]}
+        R180 {set rect [list [expr {[$bbox xMin] + $width - $x2}] [expr {[$bbox yMin] + $height - $y2}] \
+          [expr {[$bbox xMin] + $width - $x1}] [expr {[$bbox yMin] + $height - $y1}]]}
+        default {error "[$inst getName] has orientation $orient"}
+      }
+      set net ""
+      set kind obstruction
+      if {$term ne ""} {
+        set iterm [$inst findITerm $term]
+        set net [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+        set kind [expr {[[$iterm getMTerm] getSigType] in {POWER GROUND} ? "supply" : "signal"}]
+      }
+      if {$layer in $layers && [near_target $layer $rect]} {
+        lappend candidates [list $net $kind "pin of [$inst getName]" $layer $rect]
+      }
+    }
+  }
+  set layout_read 1
+  list [expr {$read > 0}] "$read wire, via and special wire shapes read, $cells cells opened, [llength $candidates] shapes\
+    reach into an opening or an uncovered area"
+}
+
+# Check that the layout leaves every opening free of signals
+check layout-openings {
+  if {![info exists layout_read] || !$layout_read} {
+    error "the layout's shapes were not read"
+  }
+  set problems {}
+  set counts [dict create]
+  foreach opening $openings {
+    lassign $opening name layer box
+    set before [llength $problems]
+    foreach candidate $candidates {
+      lassign $candidate net kind source shape_layer rect
+      if {$kind ne "supply" && $shape_layer eq $layer && [overlaps $rect $box]} {
+        lappend problems "$net $source on $layer at [micron_box $rect] um in the $name"
+      }
+    }
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+          set rect [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+          if {[[$pin_box getTechLayer] getName] eq $layer && [overlaps $rect $box]} {
+            lappend problems "pin [$bterm getName] on $layer in the $name"
+          }
+        }
+      }
+    }
+    dict set counts "$name on $layer" [expr {[llength $problems] - $before}]
+  }
+  set found [lmap {opening count} $counts {expr {$count > 0 ? "$count in the $opening" : [continue]}}]
+  list [expr {[llength $problems] == 0}] \
+    "[expr {[llength $found] > 0 ? "[join $found {, }]: " : ""}][summary $problems {no signal wire, via or pin of the block inside the openings}]"
+}
+
+# Check that the abstract covers the layout
+# Outside the openings every shape must lie under an OBS or under a pin of its own net, counting the pin's access
+# area (the pin grown by the layer's spacing to wide metal), which the top cannot use for another net. Supply
+# shapes inside an opening must lie under an OBS.
+check lef-cover {
+  if {![info exists layout_read] || !$layout_read} {
+    error "the layout's shapes were not read"
+  }
+  set access [dict create]
+  dict for {name pin} [dict get $lef pins] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "LEF pin $name has no net in the database"
+    }
+    set net [[$bterm getNet] getName]
+    foreach shape [dict get $pin shapes] {
+      lassign $shape layer x1 y1 x2 y2
+      set rect [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+      set spacing [[$tech findLayer $layer] getSpacing [$die dx] [expr {max([lindex $rect 2] - [lindex $rect 0], \
+        [lindex $rect 3] - [lindex $rect 1])}]]
+      dict lappend access "$net $layer" [list [expr {[lindex $rect 0] - $spacing}] [expr {[lindex $rect 1] - $spacing}] \
+        [expr {[lindex $rect 2] + $spacing}] [expr {[lindex $rect 3] + $spacing}]]
+    }
+  }
+  set open [dict create]
+  foreach opening $openings {
+    lassign $opening name layer box
+    dict lappend open $layer $box
+  }
+  set problems {}
+  foreach candidate $candidates {
+    lassign $candidate net kind source layer rect
+    set bare [odb::andSet [odb::newSetFromRect {*}$rect] [dict get $uncovered $layer]]
+    if {[dict exists $access "$net $layer"]} {
+      set bare [odb::subtractSet $bare [rect_set [dict get $access "$net $layer"]]]
+    }
+    if {$kind ne "supply" && [dict exists $open $layer]} {
+      set bare [odb::subtractSet $bare [rect_set [dict get $open $layer]]]
+    }
+    set bare_rects [set_rects $bare]
+    if {[llength $bare_rects] > 0} {
+      lappend problems "[expr {$net eq "" ? "" : "$net "}]$source on $layer uncovered at [micron_box [lindex $bare_rects 0]] um"
+    }
+  }
+  list [expr {[llength $problems] == 0}] \
+    "[llength $candidates] shapes checked; [summary $problems {every layout shape outside the openings under an OBS or its own pin}]"
 }
 
 # Check that OpenSTA alone reads each model without a message

@@ -72,6 +72,43 @@ switch $fault {
     write_text $copy/roach_ploc.lef [string map [list "\n  OBS\n" "\n  OBS\n$rects"] $lef]
     puts "Covered the keep-out on M6 and M7, $box um"
   }
+  corridor_covered {
+    set lef [read_text $views/roach_ploc.lef]
+    if {![regexp {\n  SIZE (\S+) BY (\S+) ;} $lef -> width height] || [string first "\n  OBS\n" $lef] < 0} {
+      error "No SIZE or OBS in the LEF"
+    }
+    set box [format "%.3f %.3f %.3f %.3f" [expr {0.4 * $width - 12}] [expr {$height / 2 + 12}] \
+      [expr {0.4 * $width + 12}] $height]
+    file delete $copy/roach_ploc.lef
+    write_text $copy/roach_ploc.lef [string map [list "\n  OBS\n" "\n  OBS\n    LAYER M7 ;\n       RECT  $box ;\n"] $lef]
+    puts "Covered M7 from the keep-out's top edge to the north edge, $box um"
+  }
+  pin_covered {
+    set lef [read_text $views/roach_ploc.lef]
+    if {![regexp {\n  PIN (\S+)\n    DIRECTION \S+ ;\n    USE SIGNAL ;\n    PORT\n      LAYER (\S+) ;\n\s+RECT\s+([^;]+);} \
+        $lef -> pin layer box] || [string first "\n  OBS\n" $lef] < 0} {
+      error "No signal pin or no OBS in the LEF"
+    }
+    file delete $copy/roach_ploc.lef
+    write_text $copy/roach_ploc.lef [string map [list "\n  OBS\n" "\n  OBS\n    LAYER $layer ;\n       RECT  $box;\n"] $lef]
+    puts "Covered pin $pin on $layer, [string trim $box] um"
+  }
+  cover_gap {
+    set lef [read_text $views/roach_ploc.lef]
+    if {![regsub {\n    LAYER M8 ;\n(\s+RECT [^\n]*\n)+} $lef "\n" gapped]} {
+      error "No M8 cover in the LEF"
+    }
+    file delete $copy/roach_ploc.lef
+    write_text $copy/roach_ploc.lef $gapped
+    puts "Removed the M8 cover"
+  }
+  large_lef {
+    set lef [read_text $views/roach_ploc.lef]
+    set padding [string repeat "# [string repeat x 77]\n" 13000]
+    file delete $copy/roach_ploc.lef
+    write_text $copy/roach_ploc.lef $lef$padding
+    puts "Padded the LEF to [file size $copy/roach_ploc.lef] bytes with comments"
+  }
   sdc_source {
     set sdc [read_text $views/roach_ploc.func.sdc]
     file delete $copy/roach_ploc.func.sdc
