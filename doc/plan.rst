@@ -406,6 +406,16 @@ Modes
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_enable`` is 1 and both clocks run at 10 ns. In ``func``,
 ``scan_enable`` is 0.
 
+The shift constraints hold the ``scan_enable`` port at 1, as the mode is defined. OpenSTA passes no rising clock edge
+through an ``ICG`` cell whose SE is held at 1, so a session that reads the shift constraints as they stand leaves
+every register behind the five clock gates untimed. On run 011's layout it timed 2,659 hold endpoints at FF, where
+the sign-off command timed 13,108. Every flow session that times the shift mode therefore lifts the case analysis on
+the port after reading the constraints and holds the SE pins of the scan flops at 1 instead (``flow/shift_case.tcl``).
+The clock gates' SE is left free, so the gated clocks propagate, and all 13,108 endpoints are timed. The functional
+constraints hold the port at 0, which leaves every gate open, and OpenSTA keeps the scan inputs' hold checks with the
+enable at 0. The flow's functional sessions (clock tree, global route, ECO and recovery) therefore time the hold of
+every scan hop as well.
+
 Scan
 ====
 
@@ -481,6 +491,15 @@ spans x 87.576 to 111.576 um and y 50.235 to 74.235 um from the die's origin, in
    * - South
      - ``core_clk``, ``core_rst_n``, ``scan_*``, in the middle of the edge
      - M5 and M7
+
+The top reaches the monitor from the north edge, where the ring and the cluster's control arrive. The floorplan
+leaves it a corridor on M7 from the die's north edge down into the keep-out and a landing on M6 at the keep-out's
+north edge, both as routing blockages from the floorplan on. The corridor is 40 tracks at twice the M7 pitch
+(5.120 um): 32 monitor wires at 0.128 um and four tracks of spacing to the block's wires on each side. It is centred
+in the 9.1 um slot between the two M7 strap pairs around the keep-out's centre, so no strap crosses it and the supply
+grid is unchanged. The landing is 12 M6 tracks (0.768 um) tall, lies under the corridor just inside the keep-out, and
+stops 0.066 um above the nearest M6 strap. The top's wires drop there from M7 through M6 to M5, which is open inside
+the keep-out. The block's M6 stays free for the window buses everywhere else, and cells are placed under the corridor.
 
 East and west pins avoid M1 to M4 behind a column, because the macros block those layers. The floorplan script finds
 macros and pins by query, and the floorplan check holds every placed design to these regions.
@@ -608,6 +627,21 @@ tree instead places the SRAM clock pins about 30 ps ahead of the bank registers,
 before any wire delay. The same advance brings the read data 30 ps earlier to the read register, and it takes 30 ps
 from the short write path across the channel. These figures rest on the abstract SRAM model and are estimates.
 
+Hold margin for the top
+-----------------------
+
+Every hold check between the block's own registers and SRAMs keeps at least 6 ps at SS and FF in both modes on the
+final layout, and every port keeps at least 0, as signed off. The sign-off command's closing notes (section asap7,
+at 20,000 cells and more) found hold inside a block 4 to 6 ps worse in flat timing of the top than in the block
+alone, and the 6 ps leaves that much for the GPU top's flat timing.
+
+Only the global route stage adds cells, so its hold target carries the loss from its estimate to the extracted wires
+as well. On run 011 (``make hold-loss``) the endpoints under 30 ps at the global route lost up to 11.6 ps of hold at
+FF once extracted, 10.6 ps at the 99.9th percentile, and no endpoint came within 30 ps at SS. The global route
+therefore repairs hold to 18 ps (6 + 11.6, rounded up). The ECO stage repairs any endpoint still under 6 ps at SS or
+FF by moving cells on its path to a slower threshold voltage, and the leakage recovery keeps 6 ps. The project's
+timing check holds the final layout to these margins in each mode at SS and FF.
+
 Static drop
 -----------
 
@@ -649,9 +683,9 @@ with slack above the setup margin is tried alone. The margins are:
        margin, so it keeps 25 times that difference. In run 011 the flow read +5.0 ps after the recovery and the
        sign-off command +5.009 ps.
    * - Hold at SS and FF
-     - 2 ps
-     - As the ECO stage. An endpoint already under it may not lose more than 0.25 ps, the drift that far swaps cause
-       through input capacitance and the incremental timer.
+     - 6 ps
+     - As the ECO stage (section Hold margin for the top). An endpoint already under it may not lose more than
+       0.25 ps, the drift that far swaps cause through input capacitance and the incremental timer.
    * - Slew and capacitance
      - the limits
      - No new violator.
@@ -660,8 +694,8 @@ with slack above the setup margin is tried alone. The margins are:
      - For the clock tree, with the arrivals that the port budgets use.
 
 The clock tree is moved only as a whole, so that every branch slows by the same factor, and only when setup, hold
-on the functional and scan paths, the clock slew and the port registers' window still hold. The shift mode is timed
-on the result in a session of its own, because OpenSTA's modes take their constraints before the wires are read,
+on the functional and scan paths, the clock slew and the port registers' window still hold. Each mode is timed on
+the final layout in a session of its own, because OpenSTA's modes take their constraints before the wires are read,
 which would place the port budgets on unwired clock arrivals. The stage writes, for every cell left on LVT or SLVT,
 why it stays and the slack it had with the next threshold voltage when tried alone.
 
