@@ -127,10 +127,10 @@ $(BUILD)/final/$(DESIGN).gds: $(STAMPS)/finish.hash $(BUILD)/recover.odb
 views: $(BUILD)/views/$(DESIGN)_ff.lib
 
 $(STAMPS)/views.hash: FORCE
-	$(call stamp,flow/extract.tcl flow/views.tcl flow/views_sdc.tcl flow/views_liberty.tcl $(SDC),$(FUNC_SDC) $(THREADS))
+	$(call stamp,flow/extract.tcl flow/views.tcl flow/views_sdc.tcl flow/views_liberty.tcl constraints/shift_timing.tcl $(SDC),$(FUNC_SDC) $(THREADS))
 
-# Extract the final layout, then write the abstract, the constraints by mode and a timing model for each corner,
-# each in a session of its own
+# Extract the final layout, then write the abstract, the constraints by mode and a timing model for each mode and
+# corner, each in a session of its own
 $(BUILD)/views/$(DESIGN)_ff.lib: $(STAMPS)/views.hash $(BUILD)/final/$(DESIGN).gds
 	@rm -rf $(@D) $(BUILD)/views_work
 	@mkdir -p $(LOGS) $(@D)
@@ -141,8 +141,14 @@ $(BUILD)/views/$(DESIGN)_ff.lib: $(STAMPS)/views.hash $(BUILD)/final/$(DESIGN).g
 	  $(call timed,views_sdc_func) $(OPENROAD) -log $(LOGS)/views_sdc_func.log flow/views_sdc.tcl
 	VIEWS_MODE=shift VIEWS_SDC=constraints/$(DESIGN).shift.sdc \
 	  $(call timed,views_sdc_shift) $(OPENROAD) -log $(LOGS)/views_sdc_shift.log flow/views_sdc.tcl
-	VIEWS_CORNER=ss $(call timed,views_liberty_ss) $(OPENROAD) -log $(LOGS)/views_liberty_ss.log flow/views_liberty.tcl
-	VIEWS_CORNER=ff $(call timed,views_liberty_ff) $(OPENROAD) -log $(LOGS)/views_liberty_ff.log flow/views_liberty.tcl
+	VIEWS_MODE=shift VIEWS_CORNER=ss \
+	  $(call timed,views_liberty_shift_ss) $(OPENROAD) -log $(LOGS)/views_liberty_shift_ss.log flow/views_liberty.tcl
+	VIEWS_MODE=shift VIEWS_CORNER=ff \
+	  $(call timed,views_liberty_shift_ff) $(OPENROAD) -log $(LOGS)/views_liberty_shift_ff.log flow/views_liberty.tcl
+	VIEWS_MODE=func VIEWS_CORNER=ss \
+	  $(call timed,views_liberty_ss) $(OPENROAD) -log $(LOGS)/views_liberty_ss.log flow/views_liberty.tcl
+	VIEWS_MODE=func VIEWS_CORNER=ff \
+	  $(call timed,views_liberty_ff) $(OPENROAD) -log $(LOGS)/views_liberty_ff.log flow/views_liberty.tcl
 
 # Hold the views to the final database and to each other, after the fault cases
 check-views: check-views-faults

@@ -4,6 +4,7 @@ set_thread_count $::env(THREADS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(VIEWS_CORNER)
 set process [string toupper $corner]
+set mode $::env(VIEWS_MODE)
 set views $::env(RESULTS_DIR)/views
 
 # Read this corner's libraries alone
@@ -34,11 +35,18 @@ link_design roach_ploc
 # Read the extracted wires
 read_spef $views/roach_ploc.spef
 
-# Read the functional constraints without driving cells
+# Read the mode's constraints without driving cells
 # write_timing_model counts the clock port's driving cell into every arc, while at the top the clock pin is driven
 # by the top's own tree.
-read_sdc $::env(RESULTS_DIR)/views_work/roach_ploc.func.model.sdc
+read_sdc $::env(RESULTS_DIR)/views_work/roach_ploc.$mode.model.sdc
+
+# Time the gated registers in shift
+if {$mode eq "shift"} {
+  source [file join [file dirname $::env(FUNC_SDC)] shift_timing.tcl]
+}
 
 # Write the model
-write_timing_model -library_name roach_ploc_$corner -cell_name roach_ploc $views/roach_ploc_$corner.lib
-puts "Wrote $views/roach_ploc_$corner.lib"
+# The func models keep the names of release 1.0.
+set name [expr {$mode eq "func" ? "roach_ploc_$corner" : "roach_ploc_${mode}_$corner"}]
+write_timing_model -library_name $name -cell_name roach_ploc $views/$name.lib
+puts "Wrote $views/$name.lib"

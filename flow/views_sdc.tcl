@@ -30,6 +30,17 @@ read_spef $views/roach_ploc.spef
 # named, so the hand-off file needs no procedure and no installed file.
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
+
+# Time the gated registers in shift
+# The written shift constraints then hold the scan flops' SE pins, so a top that reads them times those
+# registers too. The port budgets were fixed by read_sdc before this, with the gated registers left out.
+if {$mode eq "shift"} {
+  set held_port [llength [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1]]
+  source [file join [file dirname $::env(VIEWS_SDC)] shift_timing.tcl]
+  set held_pins [llength [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1]]
+  puts "Timed hold endpoints in shift at SS: $held_port with scan_enable held, $held_pins with the SE pins held"
+}
+
 set sdc $views/roach_ploc.$mode.sdc
 write_sdc -no_timestamp $sdc
 
@@ -45,17 +56,15 @@ foreach line [split $text "\n"] {
 puts "Wrote $sdc"
 
 # Write a copy without driving cells for the timing models
-if {$mode eq "func"} {
-  set model_sdc $work/roach_ploc.func.model.sdc
-  set out [open $model_sdc w]
-  set dropped 0
-  foreach line [split [string map [list "\\\n" ""] $text] "\n"] {
-    if {[regexp {^\s*set_driving_cell\M} $line]} {
-      incr dropped
-      continue
-    }
-    puts $out $line
+set model_sdc $work/roach_ploc.$mode.model.sdc
+set out [open $model_sdc w]
+set dropped 0
+foreach line [split [string map [list "\\\n" ""] $text] "\n"] {
+  if {[regexp {^\s*set_driving_cell\M} $line]} {
+    incr dropped
+    continue
   }
-  close $out
-  puts "Wrote $model_sdc without its $dropped set_driving_cell commands"
+  puts $out $line
 }
+close $out
+puts "Wrote $model_sdc without its $dropped set_driving_cell commands"
