@@ -158,7 +158,7 @@ check-views: check-views-faults
 # Show that the views check fails on each broken copy of the views
 check-views-faults: $(BUILD)/views/$(DESIGN)_ff.lib
 	@mkdir -p $(BUILD)/faults
-	@for fault in missing_pin obs_in_keepout keepout_covered sdc_source slow_fast_model; do \
+	@for fault in missing_pin obs_in_keepout keepout_covered sdc_source slow_fast_model shift_model_arc; do \
 	  echo "Fault $$fault"; \
 	  FAULT=$$fault VIEWS_DIR=$(BUILD)/views FAULT_VIEWS=$(BUILD)/faults/views_$$fault tclsh tests/views_faults.tcl || exit 1; \
 	  if VIEWS_DIR=$(BUILD)/faults/views_$$fault CHECK_DB=$(BUILD)/final/$(DESIGN).odb \

@@ -299,7 +299,7 @@ proc liberty_worst {timing tables} {
   return $worst
 }
 
-# Read a timing model's pins and its worst clock-to-output and setup
+# Read a timing model's pins, the number of arcs to a related pin on each, and its worst clock-to-output and setup
 proc read_model {path} {
   set library [parse_liberty $path]
   if {[lindex $library 0] ne "library"} {
@@ -327,12 +327,16 @@ proc read_model {path} {
     }
   }
   set directions [dict create]
+  set arcs [dict create]
   set clock_to_output ""
   set setup ""
   foreach pin $pins {
     set name [lindex $pin 1 0]
     dict set directions $name [liberty_attribute $pin direction]
     foreach timing [liberty_children $pin timing] {
+      if {[liberty_attribute $timing related_pin] ne ""} {
+        dict incr arcs $name
+      }
       switch -- [liberty_attribute $timing timing_type] {
         rising_edge - falling_edge {
           set worst [liberty_worst $timing {cell_rise cell_fall}]
@@ -352,7 +356,7 @@ proc read_model {path} {
   if {$clock_to_output eq "" || $setup eq ""} {
     error "$path has no clock-to-output or no setup arcs"
   }
-  return [dict create directions $directions clock_to_output $clock_to_output setup $setup \
+  return [dict create directions $directions arcs $arcs clock_to_output $clock_to_output setup $setup \
     time_unit [liberty_attribute $library time_unit]]
 }
 
@@ -774,6 +778,121 @@ foreach mode {func shift} {
       }
     }
     list [expr {[llength $problems] == 0}] [summary $problems "sources nothing, names no installed file, defines core_clk and ring_clk"]
+  }
+}
+
+# List the ports that a constraints file gives an input or output delay
+proc delayed_ports {path} {
+  set ports {}
+  set number 0
+  foreach line [split [string map [list "\\\n" ""] [read_text $path]] "\n"] {
+    incr number
+    if {![regexp {^\s*set_(input|output)_delay\M} $line]} {
+      continue
+    }
+    set found [regexp -all -inline {\[get_ports \{([^\}]*)\}\]} $line]
+    if {[llength $found] == 0} {
+      error "line $number: no get_ports in '[string range $line 0 80]'"
+    }
+    foreach {match names} $found {
+      lappend ports {*}$names
+    }
+  }
+  return [lsort -unique $ports]
+}
+
+# Check that OpenSTA alone reads each shift model without a message
+foreach corner {ss ff} {
+  check liberty-read-shift-$corner {
+    set path [file normalize $views/roach_ploc_shift_$corner.lib]
+    if {![file isfile $path]} {
+      error "no [file tail $path]"
+    }
+    set script [file tempfile script_path views_check.tcl]
+    puts $script "read_liberty {$path}"
+    puts $script "puts \"Model cells: \[llength \[get_lib_cells roach_ploc_shift_$corner/roach_ploc\]\]\""
+    close $script
+    set status [catch {exec sta -no_init -no_splash -exit $script_path 2>@1} output]
+    file delete $script_path
+    set lines [lmap line [split $output "\n"] {expr {[regexp -nocase {warning|error} $line] ? $line : [continue]}}]
+    set ok [expr {$status == 0 && [llength $lines] == 0 && [string match "*Model cells: 1*" $output]}]
+    list $ok [expr {$ok ? "read as library roach_ploc_shift_$corner without a warning or error" \
+      : [summary $lines [string range $output 0 300]]}]
+  }
+}
+
+# Check each shift model's pins against the netlist
+foreach corner {ss ff} {
+  check liberty-pins-shift-$corner {
+    set model [read_model $views/roach_ploc_shift_$corner.lib]
+    set shift_models($corner) $model
+    set directions [dict get $model directions]
+    set problems {}
+    dict for {name direction} $ports {
+      if {![dict exists $directions $name]} {
+        lappend problems "$name is no Liberty pin"
+      } elseif {[dict get $directions $name] ne $direction} {
+        lappend problems "$name is [dict get $directions $name] in the model, $direction in the netlist"
+      }
+    }
+    dict for {name direction} $directions {
+      if {![dict exists $ports $name]} {
+        lappend problems "Liberty pin $name is no netlist port"
+      }
+    }
+    list [expr {[llength $problems] == 0}] \
+      "[dict size $directions] pins, [summary $problems {each a netlist port of the same direction}]"
+  }
+}
+
+# Check that the fast shift model is faster
+check liberty-corners-shift {
+  set problems {}
+  set figures {}
+  set unit [string trimleft [dict get $shift_models(ss) time_unit] 1]
+  foreach {key label} {clock_to_output clock-to-output setup setup} {
+    lassign [dict get $shift_models(ss) $key] slow slow_pin
+    lassign [dict get $shift_models(ff) $key] fast fast_pin
+    lappend figures [format "%s FF %.1f %s (%s), SS %.1f %s (%s)" $label $fast $unit $fast_pin $slow $unit $slow_pin]
+    if {$fast >= $slow} {
+      lappend problems "FF $label not below SS"
+    }
+  }
+  if {[dict get $shift_models(ss) time_unit] ne [dict get $shift_models(ff) time_unit]} {
+    lappend problems "the models' time units differ"
+  }
+  list [expr {[llength $problems] == 0}] "[join $figures {; }]; [summary $problems {FF below SS}]"
+}
+
+# Check that every port with a shift budget has an arc in each shift model
+# A port that no cell uses (the ignored leaf_tdata bits) has nothing to time and needs no arc.
+foreach corner {ss ff} {
+  check liberty-arcs-shift-$corner {
+    set arcs [dict get $shift_models($corner) arcs]
+    set problems {}
+    set timed 0
+    set unused 0
+    foreach name [delayed_ports $views/roach_ploc.shift.sdc] {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        lappend problems "$name is no port of the database"
+        continue
+      }
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+        incr unused
+        continue
+      }
+      incr timed
+      if {![dict exists $arcs $name]} {
+        lappend problems "$name has no arc"
+      }
+    }
+    if {$timed == 0} {
+      lappend problems "no port with a delay in roach_ploc.shift.sdc"
+    }
+    list [expr {[llength $problems] == 0}] \
+      "$timed ports with a shift budget, $unused unused; [summary $problems {each with an arc in the model}]"
   }
 }
 

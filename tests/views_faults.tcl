@@ -17,6 +17,24 @@ proc write_text {path text} {
   close $handle
 }
 
+# Index of the brace that closes the one at start
+proc closing_brace {text start} {
+  set depth 0
+  set length [string length $text]
+  for {set index $start} {$index < $length} {incr index} {
+    switch -- [string index $text $index] {
+      "\{" {incr depth}
+      "\}" {
+        incr depth -1
+        if {$depth == 0} {
+          return $index
+        }
+      }
+    }
+  }
+  error "Brace at $start does not close"
+}
+
 # Link the true views into the copy
 file delete -force $copy
 file mkdir $copy
@@ -82,6 +100,28 @@ switch $fault {
     file delete $copy/roach_ploc_ff.lib
     write_text $copy/roach_ploc_ff.lib [string map {roach_ploc_ss roach_ploc_ff} [read_text $views/roach_ploc_ss.lib]]
     puts "Replaced the FF model with the SS one"
+  }
+  shift_model_arc {
+    set port {scan_in[3]}
+    set lib [read_text $views/roach_ploc_shift_ss.lib]
+    set start [string first "pin(\"$port\") \{" $lib]
+    if {$start < 0} {
+      error "No pin $port in the SS shift model"
+    }
+    set open [string first "\{" $lib $start]
+    set body [string range $lib $open [closing_brace $lib $open]]
+    set removed 0
+    while {[set timing [string first "timing() \{" $body]] >= 0} {
+      set first [string last "\n" $body $timing]
+      set body [string replace $body $first [closing_brace $body [expr {$timing + 9}]] ""]
+      incr removed
+    }
+    if {$removed == 0} {
+      error "Pin $port has no arc in the SS shift model"
+    }
+    file delete $copy/roach_ploc_shift_ss.lib
+    write_text $copy/roach_ploc_shift_ss.lib [string replace $lib $open [closing_brace $lib $open] $body]
+    puts "Removed the $removed arcs of $port from the SS shift model"
   }
   default {
     error "Unknown fault $fault"
