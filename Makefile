@@ -168,6 +168,23 @@ check-views-faults: $(BUILD)/views/$(DESIGN)_ff.lib
 	  grep "^FAIL" $(LOGS)/check_views_$$fault.log; \
 	done
 
+# Hold the scan enable tree's delay and slew at SS to the shift cycle
+.PHONY: check-scan-enable check-scan-enable-fault
+check-scan-enable: $(BUILD)/views/$(DESIGN)_ff.lib
+	CHECK_DB=$(BUILD)/final/$(DESIGN).odb CHECK_SPEF=$(BUILD)/views/$(DESIGN).spef \
+	  $(OPENROAD) -log $(LOGS)/check_scan_enable.log scripts/check_scan_enable.tcl
+
+# Show that the scan enable check fails on a copy with a weak root buffer
+check-scan-enable-fault: $(BUILD)/views/$(DESIGN)_ff.lib
+	@mkdir -p $(BUILD)/faults
+	CHECK_DB=$(BUILD)/final/$(DESIGN).odb FAULT_DB=$(BUILD)/faults/scan_enable_root.odb \
+	  $(OPENROAD) -log $(LOGS)/fault_scan_enable.log tests/scan_enable_faults.tcl
+	@if CHECK_DB=$(BUILD)/faults/scan_enable_root.odb CHECK_SPEF=$(BUILD)/views/$(DESIGN).spef \
+	  $(OPENROAD) -log $(LOGS)/check_scan_enable_fault.log scripts/check_scan_enable.tcl >/dev/null; then \
+	  echo "The scan enable check passed the weak root buffer"; exit 1; \
+	fi
+	@grep "^FAIL scan-enable: slew" $(LOGS)/check_scan_enable_fault.log
+
 # Hold the placed design to the floorplan targets
 check-floorplan: $(BUILD)/place.odb
 	CHECK_DB=$(BUILD)/place.odb $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl

@@ -56,6 +56,9 @@ check reset_simulation bash scripts/reset_sim -netlist $final/roach_ploc.v -out 
 check views env VIEWS_DIR=$build/views CHECK_DB=$final/roach_ploc.odb \
   openroad -no_init -exit -threads 4 scripts/check_views.tcl
 check views_faults make --no-print-directory check-views-faults THREADS="$threads"
+check scan_enable env CHECK_DB=$final/roach_ploc.odb CHECK_SPEF=$build/views/roach_ploc.spef \
+  openroad -no_init -exit -threads 4 scripts/check_scan_enable.tcl
+check scan_enable_fault make --no-print-directory check-scan-enable-fault THREADS="$threads"
 
 if [ "$failed" -ne 0 ]; then
   echo "Failed: ${names[*]}"
