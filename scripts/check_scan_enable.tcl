@@ -76,7 +76,7 @@ foreach kind {SDFH ICG} {
 }
 foreach pin $sinks {
   set cell [get_cells -of_objects $pin]
-  set kind [string range [get_property $cell ref_name] 0 [expr {[string match SDFH* [get_property $cell ref_name]] ? 3 : 2}]]
+  set kind [expr {[string match SDFH* [get_property $cell ref_name]] ? "SDFH" : "ICG"}]
   set late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
   set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
   if {$late > [lindex $worst($kind) 0]} {
