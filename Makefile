@@ -135,10 +135,10 @@ $(BUILD)/final/$(DESIGN).gds: $(STAMPS)/finish.hash $(BUILD)/recover.odb
 views: $(BUILD)/views/$(DESIGN)_ff.lib
 
 $(STAMPS)/views.hash: FORCE
-	$(call stamp,flow/extract.tcl flow/views.tcl flow/views_sdc.tcl flow/views_liberty.tcl $(SDC),$(FUNC_SDC) $(THREADS))
+	$(call stamp,flow/extract.tcl flow/views.tcl flow/views_sdc.tcl flow/views_liberty.tcl constraints/shift_timing.tcl $(SDC),$(FUNC_SDC) $(THREADS))
 
-# Extract the final layout, then write the abstract, the constraints by mode and a timing model for each corner,
-# each in a session of its own
+# Extract the final layout, then write the abstract, the constraints by mode and a timing model for each mode and
+# corner, each in a session of its own
 $(BUILD)/views/$(DESIGN)_ff.lib: $(STAMPS)/views.hash $(BUILD)/final/$(DESIGN).gds
 	@rm -rf $(@D) $(BUILD)/views_work
 	@mkdir -p $(LOGS) $(@D)
@@ -149,8 +149,14 @@ $(BUILD)/views/$(DESIGN)_ff.lib: $(STAMPS)/views.hash $(BUILD)/final/$(DESIGN).g
 	  $(call timed,views_sdc_func) $(OPENROAD) -log $(LOGS)/views_sdc_func.log flow/views_sdc.tcl
 	VIEWS_MODE=shift VIEWS_SDC=constraints/$(DESIGN).shift.sdc \
 	  $(call timed,views_sdc_shift) $(OPENROAD) -log $(LOGS)/views_sdc_shift.log flow/views_sdc.tcl
-	VIEWS_CORNER=ss $(call timed,views_liberty_ss) $(OPENROAD) -log $(LOGS)/views_liberty_ss.log flow/views_liberty.tcl
-	VIEWS_CORNER=ff $(call timed,views_liberty_ff) $(OPENROAD) -log $(LOGS)/views_liberty_ff.log flow/views_liberty.tcl
+	VIEWS_MODE=shift VIEWS_CORNER=ss \
+	  $(call timed,views_liberty_shift_ss) $(OPENROAD) -log $(LOGS)/views_liberty_shift_ss.log flow/views_liberty.tcl
+	VIEWS_MODE=shift VIEWS_CORNER=ff \
+	  $(call timed,views_liberty_shift_ff) $(OPENROAD) -log $(LOGS)/views_liberty_shift_ff.log flow/views_liberty.tcl
+	VIEWS_MODE=func VIEWS_CORNER=ss \
+	  $(call timed,views_liberty_ss) $(OPENROAD) -log $(LOGS)/views_liberty_ss.log flow/views_liberty.tcl
+	VIEWS_MODE=func VIEWS_CORNER=ff \
+	  $(call timed,views_liberty_ff) $(OPENROAD) -log $(LOGS)/views_liberty_ff.log flow/views_liberty.tcl
 
 # Hold the views to the final database and to each other, after the fault cases
 check-views: check-views-faults
@@ -160,7 +166,7 @@ check-views: check-views-faults
 # Show that the views check fails on each broken copy of the views
 check-views-faults: $(BUILD)/views/$(DESIGN)_ff.lib
 	@mkdir -p $(BUILD)/faults
-	@for fault in missing_pin obs_in_keepout keepout_covered corridor_covered pin_covered cover_gap large_lef sdc_source slow_fast_model; do \
+	@for fault in missing_pin obs_in_keepout keepout_covered corridor_covered pin_covered cover_gap large_lef sdc_source slow_fast_model shift_model_arc; do \
 	  echo "Fault $$fault"; \
 	  FAULT=$$fault VIEWS_DIR=$(BUILD)/views FAULT_VIEWS=$(BUILD)/faults/views_$$fault tclsh tests/views_faults.tcl || exit 1; \
 	  if VIEWS_DIR=$(BUILD)/faults/views_$$fault CHECK_DB=$(BUILD)/final/$(DESIGN).odb \
@@ -205,6 +211,22 @@ hold-loss: $(BUILD)/eco.odb
 	CHECK_DB=$(BUILD)/route.odb HOLD_PARASITICS=$(BUILD)/eco/route.spef HOLD_OUT=$(REPORTS)/hold_extracted.tsv \
 	  $(OPENROAD) -log $(LOGS)/hold_extracted.log scripts/hold_slacks.tcl
 	tclsh scripts/hold_loss.tcl $(REPORTS)/hold_global.tsv $(REPORTS)/hold_extracted.tsv | tee $(REPORTS)/hold_loss.rpt
+# Hold the scan enable tree's delay and slew at SS to the shift cycle
+.PHONY: check-scan-enable check-scan-enable-fault
+check-scan-enable: $(BUILD)/views/$(DESIGN)_ff.lib
+	CHECK_DB=$(BUILD)/final/$(DESIGN).odb CHECK_SPEF=$(BUILD)/views/$(DESIGN).spef \
+	  $(OPENROAD) -log $(LOGS)/check_scan_enable.log scripts/check_scan_enable.tcl
+
+# Show that the scan enable check fails on a copy with a weak root buffer
+check-scan-enable-fault: $(BUILD)/views/$(DESIGN)_ff.lib
+	@mkdir -p $(BUILD)/faults
+	CHECK_DB=$(BUILD)/final/$(DESIGN).odb FAULT_DB=$(BUILD)/faults/scan_enable_root.odb \
+	  $(OPENROAD) -log $(LOGS)/fault_scan_enable.log tests/scan_enable_faults.tcl
+	@if CHECK_DB=$(BUILD)/faults/scan_enable_root.odb CHECK_SPEF=$(BUILD)/views/$(DESIGN).spef \
+	  $(OPENROAD) -log $(LOGS)/check_scan_enable_fault.log scripts/check_scan_enable.tcl >/dev/null; then \
+	  echo "The scan enable check passed the weak root buffer"; exit 1; \
+	fi
+	@grep "^FAIL scan-enable: slew" $(LOGS)/check_scan_enable_fault.log
 
 # Hold the placed design to the floorplan targets
 check-floorplan: $(BUILD)/place.odb

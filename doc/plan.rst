@@ -410,7 +410,7 @@ The shift constraints hold the ``scan_enable`` port at 1, as the mode is defined
 through an ``ICG`` cell whose SE is held at 1, so a session that reads the shift constraints as they stand leaves
 every register behind the five clock gates untimed. On run 011's layout it timed 2,659 hold endpoints at FF, where
 the sign-off command timed 13,108. Every flow session that times the shift mode therefore lifts the case analysis on
-the port after reading the constraints and holds the SE pins of the scan flops at 1 instead (``flow/shift_case.tcl``).
+the port after reading the constraints and holds the SE pins of the scan flops at 1 instead (``constraints/shift_timing.tcl``).
 The clock gates' SE is left free, so the gated clocks propagate, and all 13,108 endpoints are timed. The functional
 constraints hold the port at 0, which leaves every gate open, and OpenSTA keeps the scan inputs' hold checks with the
 enable at 0. The flow's functional sessions (clock tree, global route, ECO and recovery) therefore time the hold of

@@ -44,7 +44,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 # The port case fault reads the shift constraints as they stand, which the check must fail.
 if {$mode eq "shift" && !([info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) eq "port_case")} {
-  source flow/shift_case.tcl
+  source constraints/shift_timing.tcl
 }
 
 # Count the timed hold endpoints and the worst slacks by kind
