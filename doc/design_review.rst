@@ -5,7 +5,7 @@ Design review
 Each row is a fault in the plan, with the concrete case that shows it. Rows 1 to 12 come from the review of the plan
 against the requirements before design work began, and rows 13 to 16 from a second reading of it. Rows 17 and 18 are
 faults in the plan that showed while the RTL was written and first synthesized, and row 19 one that showed when the
-outline joined the limits. The design plan and the interface specification carry every fix, and the last two columns
+outline joined the limits. Rows 20 to 26 come from reading release 1.0 as the GPU top's integrator would. The design plan and the interface specification carry every fix, and the last two columns
 name the run or check that covers it and what has been run.
 
 The bench runs are named by their plusargs. All eleven pass on the RTL at R = 5, and the SRAM model test passes. The
@@ -201,3 +201,69 @@ fault cases. Sign-off run 011 (release 1.0) on the routed design covers the timi
      - Floorplan check passes on the final layout of run 011 and fails on the stretched die. The sign-off goals pass
        at 30,986 um\ :sup:`2` and 2.0 (runs 010 and 011), and the views check finds the LEF SIZE equal to the die
        (run 011).
+   * - 20
+     - The GPU top routes 32 monitor wires from the block's north edge down to M5 inside the keep-out. The block's
+       signal wires fill M6 and M7 over and around the square and its supply fills M8 and M9, so the free M6 and M7
+       tracks over the square lead nowhere and the wires find no path.
+     - high
+     - The floorplan blocks a corridor on M7 from the north edge down into the keep-out, 40 tracks at twice the M7
+       pitch between two M7 strap pairs, and a landing of 12 M6 tracks at the keep-out's north edge (plan, section
+       Floorplan). The abstract LEF leaves both open.
+     - Floorplan check ``monitor-corridor`` with the fault cases ``wire_in_corridor`` and ``wire_in_landing``; views
+       checks ``openings``, ``layout-openings`` and ``lef-openings`` with the fault case ``corridor_covered``
+     - RELEASE_CORRIDOR
+   * - 21
+     - The abstract LEF of release 1.0 is 71 MB with 1.6 million obstruction shapes, because the free tracks over
+       the keep-out had to show. The top reads it twelve times over.
+     - medium
+     - The views stage writes each layer as a few covers over the die, with the keep-out, corridor and landing open
+       and an access area around every pin. Pins are written as before.
+     - Views checks ``lef-file-size`` (under 1 MB), ``lef-cover`` (every layout shape outside the openings lies under
+       a cover or its pin) and ``lef-pin-access``, with the fault cases ``large_lef``, ``cover_gap`` and
+       ``pin_covered``
+     - RELEASE_LEF
+   * - 22
+     - The Liberty models hold the ``func`` mode only, so the top's scan timing (ten chains at 100 MHz) has no model.
+     - medium
+     - Shift-mode models at SS and FF, each written in a session of its own from the shift constraints without
+       driving cells and with the scan flops' SE pins held at 1.
+     - Views checks of the shift models (every port a pin, FF faster than SS, an arc on every port that the shift
+       constraints time) with the fault case ``shift_model_arc``
+     - RELEASE_SHIFTLIB
+   * - 23
+     - The flow's shift-mode timing found no path to the sign-off command's worst hold endpoints. OpenSTA passes no
+       rising edge through an ``ICG`` whose SE is held at 1, so with ``scan_enable`` held at the port every register
+       behind a clock gate went untimed: 2,659 hold endpoints at FF on run 011's layout against the sign-off
+       command's 13,108. The port budgets' reference register was chosen among the ungated registers only.
+     - high
+     - Every flow session that times the shift mode lifts the port's case and holds the scan flops' SE pins at 1
+       (plan, section Modes). The shift constraints set the port's case after the port budgets.
+     - The project's timing check (every scan flop timed on its active input, hold endpoints counted per mode and
+       corner) with the fault cases ``port_case`` and ``short_scan_hop``
+     - RELEASE_SHIFTTIMING
+   * - 24
+     - The block has no spare cells, so a metal-only fix after tape-out has nothing to rewire.
+     - medium
+     - About 1% of the cells are RVT spares placed by cell density after global placement, with their inputs tied
+       and dont_touch, and spare scan flops on ``core_clk`` stitched into the chains (plan, section Spare cells).
+     - Sign-off ``equiv``, ``rtl`` and ``netlist``, the scan shift simulation through every chain, and the Vt report,
+       which counts the spares apart
+     - RELEASE_SPARES
+   * - 25
+     - The notes ask the tester to let ``scan_enable`` settle for one 10 ns cycle, but no run gives the scan enable
+       tree's delay or slew.
+     - low
+     - The scan enable check times the tree on the final layout at SS against a delay bound from the shift cycle and
+       the kit's slew limit (plan, section Scan).
+     - Scan enable check with the fault case of a ``BUFx2`` root buffer
+     - RELEASE_SCANENABLE
+   * - 26
+     - Hold at FF is +4.3 ps inside the block in release 1.0, while flat top timing reads hold inside a block 4 to
+       6 ps worse than the block alone. Run 009 showed paths losing up to 10.8 ps between the route stage's estimates
+       and extraction, and the later stages only swap threshold voltages.
+     - medium
+     - Hold between the block's own registers and SRAMs keeps 6 ps at SS and FF in both modes. The global route
+       repairs hold to 18 ps, from the 11.6 ps measured loss to extraction, and the ECO and recovery keep 6 ps
+       (plan, section Hold margin for the top).
+     - The project's timing check on the final layout, and ``make hold-loss``
+     - RELEASE_HOLD

@@ -436,8 +436,17 @@ chain of 95. A full load of the longest chain takes 670 cycles, or 6.7 us at 100
 repair never buffers its net, and a trial layout that left it to repair drove every load from the port, with a slew
 of about 150 ns (run 007). The place stage therefore builds its tree right after stitching. RVT buffers drive the
 loads in 10 um bins, trunk buffers the leaf buffers in 60 um bins, and one root buffer beside the port drives the
-trunks. The enable changes only between shift and capture and settles over a 10 ns shift cycle, so the tree is
-judged by its slew, not its delay.
+trunks.
+
+The tree is held to the shift cycle by the project's scan enable check on the final layout at SS. The tester changes
+``scan_enable`` at most once a cycle, and the top keeps 4.5 ns of the 10 ns cycle for it, as it does for ``scan_in``.
+The change is counted from the latest clock arrival at any cell with an SE pin (348 ps at SS in run 011), and it must
+settle at every SE pin before the next edge, less the largest SE setup time at SS and the 27 ps setup uncertainty.
+That setup time is the clock gate's, 156 ps at a 320 ps slew. The capture edge gets no credit for its own clock
+latency, and the delay is measured with the 5% late derate. This leaves 10,000 - 4,500 - 348 - 156 - 27 = 4,969 ps
+from the port to the last SE pin. The slew on every pin of the tree is held to the kit's max_transition of 320 ps, the
+top of the SE pins' characterized tables, so the setup time above stays within them. A copy with a ``BUFx2`` in place
+of the root buffer must fail the check.
 
 Floorplan
 =========
@@ -638,8 +647,10 @@ alone, and the 6 ps leaves that much for the GPU top's flat timing.
 Only the global route stage adds cells, so its hold target carries the loss from its estimate to the extracted wires
 as well. On run 011 (``make hold-loss``) the endpoints under 30 ps at the global route lost up to 11.6 ps of hold at
 FF once extracted, 10.6 ps at the 99.9th percentile, and no endpoint came within 30 ps at SS. The global route
-therefore repairs hold to 18 ps (6 + 11.6, rounded up). The ECO stage repairs any endpoint still under 6 ps at SS or
-FF by moving cells on its path to a slower threshold voltage, and the leakage recovery keeps 6 ps. The project's
+therefore repairs hold to 18 ps (6 + 11.6, rounded up). The ECO stage repairs any endpoint still under 6.5 ps at SS
+or FF by moving cells on its path to a slower threshold voltage, and the leakage recovery keeps 6.5 ps. The extra
+0.5 ps covers the difference between the flow's extraction and the sign-off command's, which stayed within 0.2 ps
+in runs 008 to 011. The project's
 timing check holds the final layout to these margins in each mode at SS and FF.
 
 Static drop
@@ -683,7 +694,7 @@ with slack above the setup margin is tried alone. The margins are:
        margin, so it keeps 25 times that difference. In run 011 the flow read +5.0 ps after the recovery and the
        sign-off command +5.009 ps.
    * - Hold at SS and FF
-     - 6 ps
+     - 6.5 ps
      - As the ECO stage (section Hold margin for the top). An endpoint already under it may not lose more than
        0.25 ps, the drift that far swaps cause through input capacitance and the incremental timer.
    * - Slew and capacitance

@@ -181,11 +181,11 @@ proc repair_slew_vt {guard} {
 # Repair slew, setup at SS and hold at both corners by threshold voltage alone
 # Cells of one function share their footprint and pins in all three threshold voltages, so a swap
 # changes no wire. Buffers would need an incremental detailed route, which on this design rerouted
-# most nets (run 007). Hold keeps 6 ps for the top's flat timing, which reads hold inside the block a few
-# picoseconds worse than the block alone.
+# most nets (run 007). Hold keeps the 6 ps that the top needs, plus 0.5 ps for the difference between this
+# extraction and the sign-off command's.
 set drivers [repair_slew_vt 20]
 set faster [swap_vt max ss 0 20]
-set slower [expr {[swap_vt min ff 6 30] + [swap_vt min ss 6 30]}]
+set slower [expr {[swap_vt min ff 6.5 30] + [swap_vt min ss 6.5 30]}]
 set message "ECO: $drivers drivers moved to a faster Vt for slew, $faster cells for setup, $slower to a slower Vt for hold"
 puts $message
 set out [open $report a]

@@ -10,10 +10,10 @@ set spef [expr {[info exists ::env(RECOVER_SPEF)] ? $::env(RECOVER_SPEF) : "$res
 
 # Margins in ps
 # Setup keeps the margin that the plan's section on leakage recovery derives from the flow's and the
-# sign-off command's extraction. Hold keeps the ECO stage's 6 ps, and an endpoint already below it may not
+# sign-off command's extraction. Hold keeps the ECO stage's 6.5 ps, and an endpoint already below it may not
 # lose more. The port registers keep a guard inside the sign-off window of 5% of the core period.
 set setup_margin 5.0
-set hold_margin 6.0
+set hold_margin 6.5
 set window_guard 4.0
 
 # An endpoint already under the hold margin may drift by this much
