@@ -58,6 +58,9 @@ set density [format %.2f [expr {$cell_area / $row_area + 0.20}]]
 puts [format "Cells %.1f um2 in %.1f um2 of rows, target density %s" $cell_area $row_area $density]
 global_placement -timing_driven -density $density
 
+# Scatter the spare cells by the placed cell density, ahead of the chains and the scan enable tree
+source $::env(FLOW_DIR)/spares.tcl
+
 # Stitch the scan chains in placement order
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/scan_enable_tree.tcl

@@ -179,12 +179,14 @@ if {$ring_count > 1000} {
 }
 lappend chains [walk [dict get $flops ring_clk]]
 
-# End every chain on a flop with a reset, never on a synchronizer's first stage
-# A first stage must feed only its second stage. The nearest flop with a reset and the same clock
-# that ends no chain is moved to the end.
+# End every chain on a flop with a reset, never on a synchronizer's first stage or a spare
+# A first stage must feed only its second stage, and a spare flop loses its tied D to the ECO that uses
+# it. The nearest flop with a reset and the same clock that ends no chain is moved to the end.
 proc may_end_chain {inst} {
   global reset_known
-  return [expr {[dict exists $reset_known $inst] && ![string match *synchronizer*first_stage* [$inst getName]]}]
+  set name [$inst getName]
+  return [expr {[dict exists $reset_known $inst] && ![string match *synchronizer*first_stage* $name]
+    && ![string match spare_* $name]}]
 }
 proc distance {from to} {
   global position
