@@ -97,6 +97,13 @@ proc vt_neighbour {master direction} {
   return $base[lindex $order $index]
 }
 
+# Leave the spare cells alone
+# The spare flops have no dont_touch, so that the tree builder can clock them, and a spare flop's output
+# drives the next scan input, where a slew miss would otherwise move it off RVT.
+proc spare {cell} {
+  return [string match spare_* [get_full_name $cell]]
+}
+
 # Swap one cell a round on each failing path
 # A cell qualifies while the other check keeps its guard at the cell's output.
 proc swap_vt {side scene margin guard} {
@@ -114,7 +121,7 @@ proc swap_vt {side scene margin guard} {
       set best_slack $guard
       foreach cell $cells {
         lassign $cell inst pin master
-        if {[dict exists $chosen $inst] || [vt_neighbour $master $direction] eq ""} {
+        if {[dict exists $chosen $inst] || [vt_neighbour $master $direction] eq "" || [spare $inst]} {
           continue
         }
         set slack [get_property $pin $other]
@@ -160,7 +167,7 @@ proc repair_slew_vt {guard} {
       foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
         set cell [get_cells -of_objects $driver]
         set master [vt_neighbour [get_property $cell ref_name] faster]
-        if {$master ne "" && [get_property $driver slack_min] > $guard} {
+        if {$master ne "" && ![spare $cell] && [get_property $driver slack_min] > $guard} {
           dict set chosen $cell $master
         }
       }

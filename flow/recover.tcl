@@ -104,12 +104,14 @@ proc vt_neighbour {master direction} {
 
 # Sort the standard cells into clock tree cells and data cells
 # A cell belongs to the clock tree when its output carries a clock. Flops and clock gates stay as
-# synthesis mapped them (RVT), and macros, taps and fillers have no flavour to change.
+# synthesis mapped them (RVT), macros, taps and fillers have no flavour to change, and the spare cells
+# stay RVT.
 set clock_cells {}
 set data_cells {}
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
-  if {![regexp {_ASAP7_75t_(L|SL)$} $master] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+  if {![regexp {_ASAP7_75t_(L|SL)$} $master] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]
+      || [string match spare_* [get_full_name $cell]]} {
     continue
   }
   set outputs [get_pins -of_objects $cell -filter "direction==output"]
