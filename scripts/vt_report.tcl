@@ -22,13 +22,16 @@ foreach library $libraries {
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
 # Sort the standard cells by flavour
-# Taps, fillers and decaps carry no logic and are left out of the mix, as the specification says.
+# Taps, fillers and decaps carry no logic and are left out of the mix, as the specification says. The
+# spare cells and their ties are counted apart, so that the mix is that of the logic in use.
 set classes {RVT LVT SLVT}
 foreach class $classes {
   set members($class) {}
 }
 set unknown {}
 set srams {}
+set spares {}
+set spare_masters {}
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
   if {[string match fakeram* $master]} {
@@ -36,6 +39,11 @@ foreach cell [get_cells *] {
     continue
   }
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    continue
+  }
+  if {[string match spare_* [get_full_name $cell]]} {
+    lappend spares $cell
+    lappend spare_masters $master
     continue
   }
   switch -regexp -- $master {
@@ -97,14 +105,16 @@ foreach class $classes {
   set leakage_total [expr {$leakage_total + $leakage($class)}]
   lappend lines [format "%-6s %8d %7.1f%% %14.3f" $class $count $share($class) [expr {$leakage($class) * 1e6}]]
 }
-lappend lines [format "%-6s %8d %8s %14.3f" total $total "" [expr {$leakage_total * 1e6}]]
+lappend lines [format "%-6s %8d %8s %14.3f" logic $total "" [expr {$leakage_total * 1e6}]]
+set spare_leakage [class_leakage $spares]
+lappend lines [format "%-6s %8d %8s %14.3f" spare [llength $spares] "" [expr {$spare_leakage * 1e6}]]
 if {[llength $srams] != 6} {
   puts "FAIL vt-report: found [llength $srams] of the 6 SRAMs"
   exit 2
 }
 set sram_leakage [class_leakage $srams]
 lappend lines [format "%-6s %8d %8s %14.3f" SRAM [llength $srams] "" [expr {$sram_leakage * 1e6}]]
-lappend lines [format "%-6s %8s %8s %14.3f" block "" "" [expr {($leakage_total + $sram_leakage) * 1e6}]]
+lappend lines [format "%-6s %8s %8s %14.3f" block "" "" [expr {($leakage_total + $spare_leakage + $sram_leakage) * 1e6}]]
 puts "Vt mix and TT leakage of $database"
 foreach line $lines {
   puts $line
@@ -132,6 +142,19 @@ if {$share(RVT) >= 35.0} {
 } else {
   puts [format "FAIL rvt-share: %.1f%% of the cells, at least 35%%" $share(RVT)]
   incr failed
+}
+
+# Hold every spare cell to RVT
+set off_rvt [lsort -unique [lsearch -all -inline -not -regexp $spare_masters {_ASAP7_75t_R$}]]
+if {[llength $spares] == 0} {
+  puts "FAIL spare-vt: no spare cells in $database"
+  incr failed
+} elseif {[llength $off_rvt] > 0} {
+  puts "FAIL spare-vt: spare cells off RVT: $off_rvt"
+  incr failed
+} else {
+  puts "PASS spare-vt: all [llength $spares] spare cells on RVT"
+  incr passed
 }
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0 ? 1 : 0}]
