@@ -665,6 +665,309 @@ on the result in a session of its own, because OpenSTA's modes take their constr
 which would place the port budgets on unwired clock arrivals. The stage writes, for every cell left on LVT or SLVT,
 why it stays and the slack it had with the next threshold voltage when tried alone.
 
+Spare cells
+===========
+
+The block carries 600 spare cells for metal-only ECOs, about 1% of the 60,407 standard cells of run 011, and 107
+tie cells that hold their inputs. Every spare is RVT, and every spare, tie cell and net that the spares add has a
+name that starts with ``spare_``, so you can find them by query in any database or netlist of the flow. An ECO that
+uses a spare rewires its inputs and output in metal and leaves the base layers as they are.
+
+Mix
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 9 11 42
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs
+     - Use
+   * - Inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 90
+     - high
+     - Polarity fixes, and the select of a spare multiplexer
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 60
+     - low
+     - A second copy of a net, or delay on a short path
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 80
+     - low
+     - Qualifying terms in control logic
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 80
+     - high
+     - Control logic, and a synchronous reset from an active-high reset
+   * - AND2
+     - ``AND2x2_ASAP7_75t_R``
+     - 60
+     - low
+     - Enables, and a synchronous reset from an active-low reset
+   * - AOI22
+     - ``AOI22x1_ASAP7_75t_R``
+     - 50
+     - high
+     - Two-term sums of products in select and compare logic
+   * - OAI22
+     - ``OAI22x1_ASAP7_75t_R``
+     - 50
+     - high
+     - The dual of AOI22
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_R``
+     - 40
+     - high
+     - Compare, parity, and a controlled inversion
+   * - Multiplexer
+     - ``AO22x1_ASAP7_75t_R``
+     - 40
+     - high
+     - A 2:1 multiplexer, with a spare inverter on the select
+   * - Flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 50
+     - D low
+     - A state bit or a pipeline stage on ``core_clk``
+
+Most logic ECOs change a condition in control logic, so inverters, NAND2 and NOR2 are 250 of the 600. The kit
+has no MUX2 cell, so an AO22 with a spare inverter on its select takes that place. Every flop of the block resets
+synchronously, and no ASAP7 scan flop has a reset pin, so a spare flop gets its reset from a spare AND2 or NOR2 in
+front of its D. The sizes are x1 and x2 because the flow does not use the kit's xp sizes.
+
+Each gate's inputs are tied at the state of its lowest TT leakage in the kit's Liberty: all low for BUF, NAND2 and
+AND2, and all high for the other gates. The spares within a 20 um tile share one TIELO and one TIEHI, so an ECO
+cuts only a short stub from the tie. The gates, the tie cells and the tie nets are dont_touch, so placement repair
+and the timing repairs of the later stages never resize, buffer or remove them.
+
+Spare flops
+-----------
+
+The spare flops are ``SDFHx1`` on ``core_clk`` with D tied low. They are not dont_touch, because the clock tree
+builder stops on a dont_touch sink (ODB-0370), so the tree clocks them like any free-running register and an ECO
+needs no clock wiring. They still stay RVT ``SDFHx1``: every ``SDF*`` cell is dont_use for the repairs, the ECO stage
+skips every ``spare_`` cell, and the recovery stage moves only LVT and SLVT cells.
+
+The spare flops are stitched into the nine ``core_clk`` chains by location like the others, and their scan enable
+joins the scan enable tree, so every flop is on a chain with the spares in. No chain ends on a spare flop, because an
+ECO that uses one replaces its tied D, and a chain must end on a flop that reset sets (section Scan).
+
+Placement
+---------
+
+The place stage adds the spares after global placement and before the chains are stitched. It counts the globally
+placed cells in bins of 10 x 10 um, leaving out the SRAMs with their 2 um halo and the keep-out, and gives each bin a
+share of the 600 spares in proportion to its cell count, rounded by largest remainders. Each spare starts at the
+place of a cell of its bin, spread over the bin's cells, and the kinds are interleaved along the bins from west to
+east, so every region gets every kind. Detailed placement then legalizes the spares with the other cells, so none
+lands in the keep-out or on an SRAM.
+
+On run 011's floorplan and global placement, the place stage puts the spares as below. Placed cells are the standard
+cells of the legalized design without taps and spares. Legalization moves a spare by 0.36 um on average and by
+0.94 um at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 20 16 18
+
+   * - Region
+     - Placed cells
+     - Spares
+     - Spare flops
+     - Tie cells
+   * - List A island
+     - 1,787 (3.1%)
+     - 15 (2.5%)
+     - 1
+     - 6
+   * - Knot
+     - 39,936 (69.5%)
+     - 425 (70.8%)
+     - 35
+     - 65
+   * - List B island
+     - 11,013 (19.2%)
+     - 114 (19.0%)
+     - 10
+     - 18
+   * - Node island
+     - 4,741 (8.2%)
+     - 46 (7.7%)
+     - 4
+     - 18
+
+The list A island has a little less than its share, partly because the port buffers on the west edge are added after
+the spares. The spares and their ties take 79 um\ :sup:`2`, which raises the utilization of the frozen outline by
+0.27 points, and they leak 0.063 uW at TT. The table compares the place stage on run 011's floorplan with and without
+the spares, both with four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Place stage
+     - Without spares
+     - With spares
+   * - Worst setup slack at SS (ps)
+     - -45.56
+     - -45.61
+   * - Total negative slack at SS (ps)
+     - -1,654.7
+     - -1,635.1
+   * - Cell area (um\ :sup:`2`)
+     - 15,834
+     - 15,913
+   * - ``core_clk`` chain lengths
+     - 666 to 670
+     - 672 to 675
+   * - Scan chain wire between flops (um)
+     - 10,010
+     - 9,966
+   * - Scan enable leaf buffers
+     - 359
+     - 363
+   * - Run time (s)
+     - 459
+     - 436
+
+Setup slack for a spare
+-----------------------
+
+At SS a spare gate adds 23 ps (``INVx2``) to 59 ps (``AO22x1``) with a 30 ps input slew and a 3 fF load, from the
+kit's SS Liberty. The detour to a spare up to 10 um away and its derate add about 15 ps (estimate), and the
+recovery's setup margin is 5 ps. A path can therefore take one spare gate with at least 80 ps of setup slack and two
+with at least 150 ps. The table gives the setup slack at the data input of every flop of run 011's final layout,
+timed at SS with the flow's extraction of that layout and grouped by unit. The worst slack is +5.0 ps, as sign-off
+reads it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 14 12 12 12
+
+   * - Flops
+     - Count
+     - Worst (ps)
+     - Median (ps)
+     - 80 ps or more
+     - 150 ps or more
+   * - Distance array, extents
+     - 240
+     - 5.0
+     - 9.9
+     - 0%
+     - 0%
+   * - Distance array, first product stage (sum and carry)
+     - 840
+     - 5.0
+     - 11.4
+     - 18%
+     - 12%
+   * - Node stream registers
+     - 130
+     - 5.6
+     - 27.8
+     - 2%
+     - 0%
+   * - Loader, leaf word
+     - 106
+     - 7.0
+     - 22.3
+     - 1%
+     - 0%
+   * - Running minimum, slot update
+     - 170
+     - 9.6
+     - 104.2
+     - 64%
+     - 27%
+   * - Running minimum, arrival stage
+     - 188
+     - 5.6
+     - 406.7
+     - 97%
+     - 97%
+   * - Drain, other registers
+     - 560
+     - 10.9
+     - 287.9
+     - 96%
+     - 95%
+   * - Distance array, second product stage
+     - 480
+     - 40.3
+     - 339.7
+     - 99%
+     - 91%
+   * - Distance array, sum of products
+     - 279
+     - 41.3
+     - 337.9
+     - 97%
+     - 76%
+   * - Compactor
+     - 391
+     - 46.3
+     - 249.0
+     - 94%
+     - 74%
+   * - Window slots
+     - 1,243
+     - 50.2
+     - 705.3
+     - 100%
+     - 99%
+   * - Loader, other registers
+     - 24
+     - 76.4
+     - 122.2
+     - 96%
+     - 17%
+   * - Build controller
+     - 129
+     - 78.6
+     - 288.3
+     - 99%
+     - 93%
+   * - List bank ports and pass reads
+     - 582
+     - 132.9
+     - 249.3
+     - 100%
+     - 91%
+   * - Pair detector
+     - 223
+     - 183.9
+     - 333.4
+     - 100%
+     - 100%
+   * - Distance array, predecessor boxes and history
+     - 423
+     - 344.0
+     - 655.8
+     - 100%
+     - 100%
+   * - Ring register and crossings
+     - 102
+     - 284.5
+     - 5,320.2
+     - 100%
+     - 100%
+
+The pair detector, the list bank ports, the ring and its crossings can take a spare on every path. The window slots,
+the arrival stage of the running minimum, the second product stage and the sum of products in the distance array, the
+build controller, the compactor and the drain's other registers can take one on almost every path. The extents and
+the first product stage of the distance array, the node stream and leaf word registers at the ports, and most of the
+slot minimum update have no room for a spare. An ECO there must also move cells of its path to a faster Vt, which
+costs leakage and Vt mix. The spares' places follow the cell density, not the slack, so most of them are in the knot
+beside the distance array, and an ECO in the pair detector or the compactor usually takes a spare from a neighbouring
+bin.
+
 Throughput
 ==========
 
