@@ -134,14 +134,28 @@ if {[llength $held_pins] > 0} {
 }
 puts "Flops known after reset: [dict size $reset_known]"
 
-# Order a region's flops by a nearest-neighbour walk from its southernmost flop
-# The walk follows the channels between the SRAM columns, where a serpentine over rows crosses the
-# macros on every band (10.7 mm of chain wire against 8.1 mm on the first placement).
-proc walk {members} {
+# Order a region's flops by a nearest-neighbour walk
+# The walk starts at the southernmost flop, or at the flop nearest the one it follows. It follows the
+# channels between the SRAM columns, where a serpentine over rows crosses the macros on every band
+# (10.7 mm of chain wire against 8.1 mm on the first placement).
+proc walk {members {after ""}} {
   global position
   set rest [lsort -integer -index 2 [lmap inst $members {concat $inst [dict get $position $inst]}]]
   set order {}
   set index 0
+  if {$after ne ""} {
+    lassign [dict get $position $after] x y
+    set nearest ""
+    set item 0
+    foreach candidate $rest {
+      set step [expr {abs([lindex $candidate 1] - $x) + abs([lindex $candidate 2] - $y)}]
+      if {$nearest eq "" || $step < $nearest} {
+        set nearest $step
+        set index $item
+      }
+      incr item
+    }
+  }
   while {[llength $rest] > 0} {
     lassign [lindex $rest $index] inst x y
     lappend order $inst
@@ -171,7 +185,20 @@ set chains {}
 set first 0
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set size [expr {$core_count / $core_chains + ($chain < $core_count % $core_chains)}]
-  lappend chains [walk [lrange $by_x $first [expr {$first + $size - 1}]]]
+  # Walk a stripe's spare flops after its other flops
+  # The spare flops hang on the free-running tree among gated registers, and their short hops to those
+  # took 126 hold buffers after the clock tree when they were walked with the rest, against 13 this way.
+  set logic {}
+  set spares {}
+  foreach inst [lrange $by_x $first [expr {$first + $size - 1}]] {
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares $inst
+    } else {
+      lappend logic $inst
+    }
+  }
+  set order [walk $logic]
+  lappend chains [concat $order [walk $spares [lindex $order end]]]
   incr first $size
 }
 if {$ring_count > 1000} {
