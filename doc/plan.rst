@@ -754,9 +754,12 @@ builder stops on a dont_touch sink (ODB-0370), so the tree clocks them like any 
 needs no clock wiring. They still stay RVT ``SDFHx1``: every ``SDF*`` cell is dont_use for the repairs, the ECO stage
 skips every ``spare_`` cell, and the recovery stage moves only LVT and SLVT cells.
 
-The spare flops are stitched into the nine ``core_clk`` chains by location like the others, and their scan enable
-joins the scan enable tree, so every flop is on a chain with the spares in. No chain ends on a spare flop, because an
-ECO that uses one replaces its tied D, and a chain must end on a flop that reset sets (section Scan).
+The spare flops are stitched into the nine ``core_clk`` chains by location, and their scan enable joins the scan
+enable tree, so every flop is on a chain with the spares in. Each chain takes the spare flops of its own stripe after
+the other flops, walked from the spare nearest the last of them. A spare flop hangs on the free-running tree among
+gated registers, and walked among them its short scan hops took 126 hold buffers after the clock tree, against 13
+this way. No chain ends on a spare flop, because an ECO that uses one replaces its tied D, and a chain must end on a
+flop that reset sets (section Scan).
 
 Placement
 ---------
@@ -787,54 +790,57 @@ cells of the legalized design without taps and spares. Legalization moves a spar
      - 1
      - 6
    * - Knot
-     - 39,936 (69.5%)
+     - 39,935 (69.5%)
      - 425 (70.8%)
      - 35
      - 65
    * - List B island
-     - 11,013 (19.2%)
+     - 11,009 (19.2%)
      - 114 (19.0%)
      - 10
      - 18
    * - Node island
-     - 4,741 (8.2%)
+     - 4,742 (8.3%)
      - 46 (7.7%)
      - 4
      - 18
 
 The list A island has a little less than its share, partly because the port buffers on the west edge are added after
 the spares. The spares and their ties take 79 um\ :sup:`2`, which raises the utilization of the frozen outline by
-0.27 points, and they leak 0.063 uW at TT. The table compares the place stage on run 011's floorplan with and without
-the spares, both with four threads.
+0.27 points, and they leak 0.063 uW at TT. Adding them takes about a second of the place stage. The table compares
+the place and clock tree stages on run 011's floorplan with and without the spares.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Place stage
+   * - Figure
      - Without spares
      - With spares
-   * - Worst setup slack at SS (ps)
+   * - Worst setup slack at SS after placement (ps)
      - -45.56
      - -45.61
-   * - Total negative slack at SS (ps)
+   * - Total negative slack at SS after placement (ps)
      - -1,654.7
-     - -1,635.1
-   * - Cell area (um\ :sup:`2`)
+     - -1,638.1
+   * - Cell area after placement (um\ :sup:`2`)
      - 15,834
      - 15,913
    * - ``core_clk`` chain lengths
      - 666 to 670
-     - 672 to 675
+     - 673 to 675
    * - Scan chain wire between flops (um)
      - 10,010
-     - 9,966
+     - 11,233
    * - Scan enable leaf buffers
      - 359
      - 363
-   * - Run time (s)
-     - 459
-     - 436
+   * - Hold buffers after the clock tree
+     - 1,524
+     - 1,700
+   * - Worst setup slack at SS after the clock tree (ps)
+     - 4.2
+     - 2.8
 
 Setup slack for a spare
 -----------------------
