@@ -5,14 +5,16 @@ Design review
 Each row is a fault in the plan, with the concrete case that shows it. Rows 1 to 12 come from the review of the plan
 against the requirements before design work began, and rows 13 to 16 from a second reading of it. Rows 17 and 18 are
 faults in the plan that showed while the RTL was written and first synthesized, and row 19 one that showed when the
-outline joined the limits. Rows 20 to 26 come from reading release 1.0 as the GPU top's integrator would. The design plan and the interface specification carry every fix, and the last two columns
-name the run or check that covers it and what has been run.
+outline joined the limits. Rows 20 to 26 come from reading release 1.0 as the GPU top's integrator would. The design
+plan and the interface specification carry every fix, and the last two columns name the run or check that covers it
+and what has been run.
 
 The bench runs are named by their plusargs. All eleven pass on the RTL at R = 5, and the SRAM model test passes. The
 four-state reset simulation passes on the RTL and on the final netlist, and fails on a copy with one reset removed.
 The scan shift simulation passes on all ten chains of the placed and the final netlist. The floorplan check passes
-on the placed designs of runs 002 and 003 and on the routed designs of runs 009 to 011, and fails on each of its
-fault cases. Sign-off run 011 (release 1.0) on the routed design covers the timing, crossings and goal rows below.
+on the placed designs of runs 002 and 003 and on the routed designs of runs 009 to 013, and fails on each of its
+fault cases. Sign-off runs 011 (release 1.0) and 013 (release 1.1) on the routed design cover the timing, crossings
+and goal rows below.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +213,10 @@ fault cases. Sign-off run 011 (release 1.0) on the routed design covers the timi
        Floorplan). The abstract LEF leaves both open.
      - Floorplan check ``monitor-corridor`` with the fault cases ``wire_in_corridor`` and ``wire_in_landing``; views
        checks ``openings``, ``layout-openings`` and ``lef-openings`` with the fault case ``corridor_covered``
-     - RELEASE_CORRIDOR
+     - The floorplan check passes on the final layout of run 013 (corridor x 94.660 to 99.780 um from the north
+       edge to y 73.467 um, landing 0.768 um tall) and fails on both wire faults. The views check passes on run 013
+       and fails on the covered corridor. Global routing in run 012 took 1.0% of the M7 capacity with no overflow.
+       No top-level route has used the corridor.
    * - 21
      - The abstract LEF of release 1.0 is 71 MB with 1.6 million obstruction shapes, because the free tracks over
        the keep-out had to show. The top reads it twelve times over.
@@ -221,7 +226,8 @@ fault cases. Sign-off run 011 (release 1.0) on the routed design covers the timi
      - Views checks ``lef-file-size`` (under 1 MB), ``lef-cover`` (every layout shape outside the openings lies under
        a cover or its pin) and ``lef-pin-access``, with the fault cases ``large_lef``, ``cover_gap`` and
        ``pin_covered``
-     - RELEASE_LEF
+     - The abstract of run 013 is 70,429 bytes with 604 obstruction shapes, and the views check passes on it and
+       fails on each of its ten fault cases. It has not been read by a top-level router.
    * - 22
      - The Liberty models hold the ``func`` mode only, so the top's scan timing (ten chains at 100 MHz) has no model.
      - medium
@@ -229,7 +235,8 @@ fault cases. Sign-off run 011 (release 1.0) on the routed design covers the timi
        driving cells and with the scan flops' SE pins held at 1.
      - Views checks of the shift models (every port a pin, FF faster than SS, an arc on every port that the shift
        constraints time) with the fault case ``shift_model_arc``
-     - RELEASE_SHIFTLIB
+     - Both shift models of run 013 pass the views check (270 constrained ports each with an arc, 22 unused leaf
+       bits exempt), and the check fails on the removed arc.
    * - 23
      - The flow's shift-mode timing found no path to the sign-off command's worst hold endpoints. OpenSTA passes no
        rising edge through an ``ICG`` whose SE is held at 1, so with ``scan_enable`` held at the port every register
@@ -240,7 +247,9 @@ fault cases. Sign-off run 011 (release 1.0) on the routed design covers the timi
        (plan, section Modes). The shift constraints set the port's case after the port budgets.
      - The project's timing check (every scan flop timed on its active input, hold endpoints counted per mode and
        corner) with the fault cases ``port_case`` and ``short_scan_hop``
-     - RELEASE_SHIFTTIMING
+     - The timing check on run 013 times 13,158 hold endpoints in each mode and corner, the sign-off command's
+       count, with every scan flop timed, and fails on both fault cases (999 shortened hops, 5,414 flops untimed
+       with the port held).
    * - 24
      - The block has no spare cells, so a metal-only fix after tape-out has nothing to rewire.
      - medium
@@ -248,7 +257,9 @@ fault cases. Sign-off run 011 (release 1.0) on the routed design covers the timi
        and dont_touch, and spare scan flops on ``core_clk`` stitched into the chains (plan, section Spare cells).
      - Sign-off ``equiv``, ``rtl`` and ``netlist``, the scan shift simulation through every chain, and the Vt report,
        which counts the spares apart
-     - RELEASE_SPARES
+     - Run 013 places 600 spares and 107 tie cells, the 50 spare flops on the chains. Sign-off ``equiv``, ``rtl``,
+       ``structure`` and ``gatesim`` pass, the scan shift simulation passes through all ten chains, and the Vt
+       report counts the 707 cells apart, all RVT. No metal-only ECO has used a spare.
    * - 25
      - The notes ask the tester to let ``scan_enable`` settle for one 10 ns cycle, but no run gives the scan enable
        tree's delay or slew.
@@ -256,14 +267,17 @@ fault cases. Sign-off run 011 (release 1.0) on the routed design covers the timi
      - The scan enable check times the tree on the final layout at SS against a delay bound from the shift cycle and
        the kit's slew limit (plan, section Scan).
      - Scan enable check with the fault case of a ``BUFx2`` root buffer
-     - RELEASE_SCANENABLE
+     - Run 013 gives 395.3 ps from the pin to the last SE pin (bound 4,971 ps) and 224.0 ps of slew (bound 320 ps)
+       at SS, and the check fails on the weak root buffer (345.5 ps). The delay bound has no fault case of its own.
    * - 26
      - Hold at FF is +4.3 ps inside the block in release 1.0, while flat top timing reads hold inside a block 4 to
        6 ps worse than the block alone. Run 009 showed paths losing up to 10.8 ps between the route stage's estimates
        and extraction, and the later stages only swap threshold voltages.
      - medium
      - Hold between the block's own registers and SRAMs keeps 6 ps at SS and FF in both modes. The global route
-       repairs hold to 18 ps, from the 11.6 ps measured loss to extraction, and the ECO and recovery keep 6 ps
+       repairs hold to 18 ps, from the 11.6 ps measured loss to extraction, and the ECO and recovery keep 6.5 ps
        (plan, section Hold margin for the top).
      - The project's timing check on the final layout, and ``make hold-loss``
-     - RELEASE_HOLD
+     - Run 013: internal hold +34.8 ps at SS and +7.8 ps at FF in both modes, from the sign-off command and the
+       timing check alike. Ports +8.5 ps at SS and +6.4 ps at FF. The global route added 767 hold cells against 398
+       in run 011.

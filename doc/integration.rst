@@ -42,8 +42,9 @@ M8     Supply straps, horizontal, across the core at 21.6 um pitch
 M9     Supply straps, which are the VDD and VSS pins
 ====== ==============================================================================================
 
-The block fills every layer from M1 to M9, and the top routes no signal over it. The only shapes that you add inside
-the outline are your supply straps onto the M9 pins and the monitor in its keep-out.
+The block fills every layer from M1 to M9, and the top routes no signal over it except the monitor's, in the
+corridor that the block leaves for them. The only shapes that you add inside the outline are your supply straps onto
+the M9 pins, the monitor in its keep-out, and the monitor's wires in the corridor and landing.
 
 Pins
 ====
@@ -94,11 +95,11 @@ Below the pins the block's grid runs M8 straps across its width at the same pitc
 the M1 and M2 rails. Strap onto every pin. The simplest way is a top M9 grid of the same pitch, with the block placed
 so that each pin lies under one of your straps. Your M8 must stop at the outline.
 
-The block's static drop, from the M9 pins to the cells, was 1.01% (7.0 mV) of 0.7 V on each rail at TT in run 011
-(release 1.0), against the 3% per rail that the specification gives the block. The analysis held every pin at the
-supply and counted each SRAM at 5 mW, and the block drew 70.6 mW on the workload run, about 101 mA per rail. Your
-grid's drop down to the pins adds to the block's. If the GPU holds the whole path from its bumps to the cells to 3%,
-your grid has 1.99% (14.0 mV) per rail.
+The block's static drop, from the M9 pins to the cells, was 1.01% (7.05 mV) of 0.7 V on VDD and 0.76% (5.29 mV) on
+VSS at TT in run 013 (release 1.1), against the 3% per rail that the specification gives the block. The analysis
+held every pin at the supply and counted each SRAM at 5 mW, and the block drew 70.9 mW on the workload run, about
+101 mA per rail. Your grid's drop down to the pins adds to the block's. If the GPU holds the whole path from its bumps
+to the cells to 3%, your grid has 1.99% (13.9 mV) per rail.
 
 Clocks
 ======
@@ -117,13 +118,13 @@ pins are placed about 30 ps ahead of their bank registers.
 =================== ========== ========== ==========
 Mean latency        SS         TT         FF
 =================== ========== ========== ==========
-``core_clk``        288.4 ps   213.3 ps   172.0 ps
-``ring_clk``        135.9 ps   98.3 ps    78.0 ps
+``core_clk``        291.2 ps   215.4 ps   173.7 ps
+``ring_clk``        136.3 ps   98.6 ps    78.2 ps
 =================== ========== ========== ==========
 
-These are the sign-off command's figures in run 011 (release 1.0). It measured 65.1 ps of skew among the ``core_clk``
-registers, and the registers on port paths within 20.0 ps of the mean, against a window of 44.5 ps (5% of the
-period). The clock slew at the registers is 42.0 ps at TT.
+These are the sign-off command's figures in run 013 (release 1.1). It measured 50.4 ps of skew among the ``core_clk``
+registers at SS, and the registers on port paths within 26.1 ps of the mean, against a window of 44.5 ps (5% of the
+period). The clock slew at the registers is 39.6 ps at TT. The spare flops are among the registers.
 
 Every port budget in the constraints counts from the mean clock arrival at the block's registers, not from the clock
 pin. The 355 ps of the leaf inputs, for example, run from the clock edge as it reaches the mean register to the data
@@ -180,8 +181,28 @@ Monitor keep-out
 
 The keep-out for the cluster's process and thermal monitor is the square from (87.576, 50.235) to (111.576, 74.235),
 24 x 24 um, centred at mid-height and at 40% of the die width from the west edge. Inside it the block has no cell,
-wire or supply shape on M1 to M5, and the abstract LEF has no obstruction there on those layers. The block's signal
-wires cross it on M6 and M7, and its supply straps cross it on M6 to M9.
+wire or supply shape on M1 to M5, and the abstract LEF has no obstruction there on those layers. Place the monitor
+inside the square as part of the top, with its cells and wires on M1 to M5.
+
+The monitor's signals reach it from the north edge, where the ring and the cluster's control arrive, through a
+corridor on M7 and a landing on M6 that the block leaves free of its own wires. Both are routing blockages in the
+block's database from the floorplan on, and openings in the abstract LEF.
+
+========= ===== ========================================== =========================================================
+Opening   Layer Box (um)                                   Free tracks
+========= ===== ========================================== =========================================================
+Corridor  M7    (94.660, 73.467) to (99.780, 124.470)      79 at the 0.064 um pitch, 40 at 0.128 um (x 94.736 to
+                                                           99.728)
+Landing   M6    (94.660, 73.467) to (99.780, 74.235)       12 at the 0.064 um pitch (y 73.488 to 74.192)
+Landing   M7    inside the corridor                        as the corridor
+Keep-out  M5    the square                                 106 at the 0.048 um pitch under the corridor alone
+========= ===== ========================================== =========================================================
+
+Route at most 32 monitor wires down the corridor on M7 at 0.128 um, which leaves four tracks of spacing on each side
+to the block's wires. At the landing drop each wire through V6 to M6 and through V5 to M5, which is open inside the
+square, and continue on M5 to the monitor. The corridor lies in the slot between the block's M7 strap pairs at x
+91.0-92.7 and 101.8-103.5 um, so no block supply crosses it on M7, and the landing lies 0.066 um above the block's
+nearest M6 strap. The block's M8 and M9 straps cross the corridor above it, and its cells lie under it.
 
 ====== ==================================================================================================
 Layer  Block supply shapes over the square
@@ -192,36 +213,39 @@ M8     VSS at y 49.960-51.560 and 71.560-73.160, VDD at y 53.160-54.760
 M9     The VSS pin at x 93.160-94.760 and the VDD pin at x 96.360-97.960
 ====== ==================================================================================================
 
-Place the monitor inside the square as part of the top, with its cells and wires on M1 to M5. The block surrounds
-the square on M1 to M5. The monitor's signals and supply therefore come down into the square from above, through
-M6 and M7, where the abstract LEF shows the tracks that the block's wires leave free, and between the M8 straps. Of
-the block's straps over the square only the two on M9 are pins.
+The block's signal wires cross the rest of the square on M6 and M7. Only the monitor's signals are planned in the
+corridor. Its supply needs a path of its own from your grid, because the block's straps over the square carry VDD
+and VSS but are not pins of the abstract, apart from the two on M9.
 
 Scan
 ====
 
 Every flop is a scan flop, in ten chains ordered by placement. Chains 0 to 8 hold the ``core_clk`` flops, cut into
-nine stripes of equal count from west to east, and chain 9 holds the ``ring_clk`` flops alone. The lengths are
-those of run 011 (release 1.0).
+nine stripes of equal count from west to east, and chain 9 holds the ``ring_clk`` flops alone. Each ``core_clk``
+chain also holds the spare flops of its stripe, after its other flops. The lengths are those of run 013 (release
+1.1).
 
-===== ========== ===================================== ================ ==============
-Chain Clock      Ports                                 Flops            Inverting
-===== ========== ===================================== ================ ==============
-0     core_clk   ``scan_in[0]``, ``scan_out[0]``       669              yes
-1     core_clk   ``scan_in[1]``, ``scan_out[1]``       670              no
-2     core_clk   ``scan_in[2]``, ``scan_out[2]``       670              no
-3     core_clk   ``scan_in[3]``, ``scan_out[3]``       668              no
-4     core_clk   ``scan_in[4]``, ``scan_out[4]``       667              yes
-5     core_clk   ``scan_in[5]``, ``scan_out[5]``       668              no
-6     core_clk   ``scan_in[6]``, ``scan_out[6]``       668              no
-7     core_clk   ``scan_in[7]``, ``scan_out[7]``       666              no
-8     core_clk   ``scan_in[8]``, ``scan_out[8]``       669              yes
-9     ring_clk   ``scan_in[9]``, ``scan_out[9]``       95               yes
-===== ========== ===================================== ================ ==============
+===== ========== ===================================== ================ ============= ==============
+Chain Clock      Ports                                 Flops            Spare flops   Inverting
+===== ========== ===================================== ================ ============= ==============
+0     core_clk   ``scan_in[0]``, ``scan_out[0]``       673              7             yes
+1     core_clk   ``scan_in[1]``, ``scan_out[1]``       675              10            yes
+2     core_clk   ``scan_in[2]``, ``scan_out[2]``       675              5             yes
+3     core_clk   ``scan_in[3]``, ``scan_out[3]``       674              9             no
+4     core_clk   ``scan_in[4]``, ``scan_out[4]``       675              7             yes
+5     core_clk   ``scan_in[5]``, ``scan_out[5]``       673              4             yes
+6     core_clk   ``scan_in[6]``, ``scan_out[6]``       674              3             no
+7     core_clk   ``scan_in[7]``, ``scan_out[7]``       673              2             yes
+8     core_clk   ``scan_in[8]``, ``scan_out[8]``       673              3             yes
+9     ring_clk   ``scan_in[9]``, ``scan_out[9]``       95               0             yes
+===== ========== ===================================== ================ ============= ==============
 
 ``scan_enable`` is static in each mode: hold it at 0 in func and at 1 in shift. At 1 it selects every flop's scan
-input and opens every clock gate. The block drives it through a buffer tree of its own whose delay is not timed.
-Change it only between shift and capture, and let it settle for one 10 ns cycle before the next edge. Shift runs
+input and opens every clock gate. The block drives it through a buffer tree of its own, which the project's scan
+enable check times on the final layout at SS. In release 1.1 (run 013) the largest delay from the pin to an SE pin
+is 395.3 ps and the worst slew on the tree is 224.0 ps, against a bound of 4,971 ps and the kit's 320 ps.
+The bound assumes that you change ``scan_enable`` only between shift and capture, no later than 4.5 ns after a
+clock edge as seen at the block's pin, so it settles before the next edge. Shift runs
 both clocks at 10 ns (100 MHz), and ``scan_in`` and ``scan_out`` have 4.5 ns budgets, counted from the mean clock
 arrival like every other port. In func they stay timed, with the node stream's 445 ps on the ``core_clk`` chains and
 the ring's 4.5 ns on the ring chain.
@@ -242,26 +266,94 @@ Views
 
 ``make views`` writes the hand-off views into ``build/roach_ploc/views/``.
 
-============ ============================ ======================== ==============================================
-View         File                         Corner or mode           Contents
-============ ============================ ======================== ==============================================
-GDS          ``roach_ploc.gds``                                    The layout, with the SRAMs as empty cells
-Abstract LEF ``roach_ploc.lef``                                    Outline, pins and obstructions
-Netlist      ``roach_ploc.v``                                      Routed, with scan, without taps and fillers
-SPEF         ``roach_ploc.spef``          SS and FF                The routed wires, from the kit's one rule set
-SDC          ``roach_ploc.func.sdc``      func                     The block's constraints and port budgets
-SDC          ``roach_ploc.shift.sdc``     shift                    The block's constraints and port budgets
-Liberty      ``roach_ploc_ss.lib``        SS, 0.63 V, 100 C, func  Port timing on the extracted wires
-Liberty      ``roach_ploc_ff.lib``        FF, 0.77 V, 0 C, func    Port timing on the extracted wires
-============ ============================ ======================== ==============================================
+============ ================================ ======================== =======================================
+View         File                             Corner or mode           Contents
+============ ================================ ======================== =======================================
+GDS          ``roach_ploc.gds``                                        The layout, with the SRAMs as empty cells
+Abstract LEF ``roach_ploc.lef``                                        Outline, pins and covers
+Netlist      ``roach_ploc.v``                                          Routed, with scan and spares, without
+                                                                       taps and fillers
+SPEF         ``roach_ploc.spef``              SS and FF                The routed wires, from the kit's one rule
+                                                                       set
+SDC          ``roach_ploc.func.sdc``          func                     The block's constraints and port budgets
+SDC          ``roach_ploc.shift.sdc``         shift                    The same, with the scan flops' SE pins
+                                                                       held at 1
+Liberty      ``roach_ploc_ss.lib``            SS, 0.63 V, 100 C, func  Port timing on the extracted wires
+Liberty      ``roach_ploc_ff.lib``            FF, 0.77 V, 0 C, func    Port timing on the extracted wires
+Liberty      ``roach_ploc_shift_ss.lib``      SS, shift                Port timing on the extracted wires
+Liberty      ``roach_ploc_shift_ff.lib``      FF, shift                Port timing on the extracted wires
+============ ================================ ======================== =======================================
 
-The GDS holds the kit's cells as instances and the SRAMs as empty cells, because the kit has no layout for them. The
-Liberty models come from the func constraints without their driving cells, and your own drivers set the input slews.
-They hold no shift-mode timing. For that, and for flat timing of the top, read the netlist, the SPEF and the
-two SDC files. The SDC files are the block's constraints written out on the final layout, with the reference register
-of every port budget named.
+The GDS holds the kit's cells as instances and the SRAMs as empty cells, because the kit has no layout for them.
+
+The abstract LEF gives each layer as a few covers over the die (70,429 bytes in release 1.1). M1 to M5 are
+covered with the keep-out open, M6 with the landing open and M7 with the corridor open. M8 is one cover, and M9 holds
+the supply pins with covers between them. Every signal pin keeps an access area free of cover on its layer. Supply
+straps that cross an opening would stay covered; none does.
+
+Each Liberty model is written in a session of its own with one corner and one mode loaded, from the mode's
+constraints without their driving cells, so your own drivers set the input slews. The shift models time
+``scan_in``, ``scan_out`` and the streams at their shift budgets, and ``scan_enable`` against the clock gates, which
+the func models leave out.
+
+The SDC files are the block's constraints written out on the final layout, with the reference register of every port
+budget named. In the shift mode, OpenSTA passes no rising clock edge through an ``ICG`` cell whose SE is held at 1, so
+the mode's own constraints, which hold the ``scan_enable`` port at 1, leave every register behind the block's clock
+gates untimed in OpenSTA (2,659 of 13,108 hold endpoints timed on run 011's layout). The hand-off
+``roach_ploc.shift.sdc`` therefore lifts the port's case and holds the SE pin of every scan flop at 1 instead, and
+leaves the clock gates' SE free. When you time the block flat in OpenSTA, read that file, or read the block's own
+shift constraints and then do the same, as ``constraints/shift_timing.tcl`` does::
+
+   unset_case_analysis [get_ports scan_enable]
+   set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] \
+     -filter "lib_pin_name == SE"]
+
+In a flat top, name the block's instance in front of the cells and the port. Timers that pass the clock through a
+gate whose test enable is held keep the port's case and need neither.
 
 The SRAM has only a typical Liberty view (0.7 V, 25 C). The block's constraints use it at SS and FF and widen its
-derate from 5% to 10% for that reason. Every path into or out of an SRAM is therefore an estimate. The block's worst
-hold slack at FF in run 011 is +4.3 ps, on a scan input. Every port is registered and no port path passes through an
-SRAM, which keeps the Liberty models' arcs off that view. The block's power counts each SRAM at its stated 5 mW.
+derate from 5% to 10% for that reason. Every path into or out of an SRAM is therefore an estimate. Every port is
+registered and no port path passes through an SRAM, which keeps the Liberty models' arcs off that view. The block's
+power counts each SRAM at its stated 5 mW.
+
+Hold
+====
+
+Every hold check between the block's own registers and SRAMs keeps at least 6 ps at SS and FF in both modes, so
+that hold inside the block survives the few picoseconds that flat timing of the top reads worse than the block alone.
+In release 1.1 the worst is +7.8 ps at FF and +34.8 ps at SS (run 013). The ports keep only the
+signed-off 0, at +6.4 ps at FF and +8.5 ps at SS, because every port's minimum delay in the
+constraints is 0. The top owes each port path its own hold: your launching register's clock-to-output and wire, less
+the skew between your register and the block's mean arrival, must cover the block's input hold as the Liberty
+models give it, and the same holds for your capturing registers behind the block's outputs.
+
+Spare cells
+===========
+
+The block carries 600 spare cells for metal-only ECOs, all RVT and named ``spare_*``, with their inputs tied
+through 107 tie cells of their own and marked dont_touch. They are placed over the logic in proportion to its cell
+density (plan, section Spare cells).
+
+============== ============================ ===== ============================================
+Kind           Cell                         Count Inputs tied
+============== ============================ ===== ============================================
+Inverter       ``INVx2_ASAP7_75t_R``        90    high
+Buffer         ``BUFx2_ASAP7_75t_R``        60    low
+NAND2          ``NAND2x1_ASAP7_75t_R``      80    low
+NOR2           ``NOR2x1_ASAP7_75t_R``       80    high
+AND2           ``AND2x2_ASAP7_75t_R``       60    low
+AOI22          ``AOI22x1_ASAP7_75t_R``      50    high
+OAI22          ``OAI22x1_ASAP7_75t_R``      50    high
+XOR2           ``XOR2x1_ASAP7_75t_R``       40    high
+Multiplexer    ``AO22x1_ASAP7_75t_R``       40    high, with a spare inverter on the select
+Flop           ``SDFHx1_ASAP7_75t_R``       50    D low
+============== ============================ ===== ============================================
+
+By region they stand 15 beside the list A island, 425 in the logic between the list A and list B islands, 114 in
+the list B island's region and 46 in the node island's, with one ``TIELO`` and one ``TIEHI`` for the spares of each
+20 um tile (53 and 54 in all). Find them by name in the netlist or the DEF.
+
+The 50 spare flops (``SDFHx1``) are clocked by ``core_clk`` from the clock tree, have D tied low, and are
+stitched into the ``core_clk`` chains after the other flops of their stripe, so your scan patterns shift through
+them. A spare flop's captured value is always 0 in func mode. An ECO that uses a spare flop replaces its D and keeps
+its place in the chain.

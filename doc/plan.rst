@@ -440,10 +440,10 @@ trunks.
 
 The tree is held to the shift cycle by the project's scan enable check on the final layout at SS. The tester changes
 ``scan_enable`` at most once a cycle, and the top keeps 4.5 ns of the 10 ns cycle for it, as it does for ``scan_in``.
-The change is counted from the latest clock arrival at any cell with an SE pin (348 ps at SS in run 011), and it must
+The change is counted from the latest clock arrival at any cell with an SE pin (345.7 ps at SS in run 013), and it must
 settle at every SE pin before the next edge, less the largest SE setup time at SS and the 27 ps setup uncertainty.
 That setup time is the clock gate's, 156 ps at a 320 ps slew. The capture edge gets no credit for its own clock
-latency, and the delay is measured with the 5% late derate. This leaves 10,000 - 4,500 - 348 - 156 - 27 = 4,969 ps
+latency, and the delay is measured with the 5% late derate. This leaves 10,000 - 4,500 - 346 - 156 - 27 = 4,971 ps
 from the port to the last SE pin. The slew on every pin of the tree is held to the kit's max_transition of 320 ps, the
 top of the SE pins' characterized tables, so the setup time above stays within them. A copy with a ``BUFx2`` in place
 of the root buffer must fail the check.
@@ -647,7 +647,8 @@ alone, and the 6 ps leaves that much for the GPU top's flat timing.
 Only the global route stage adds cells, so its hold target carries the loss from its estimate to the extracted wires
 as well. On run 011 (``make hold-loss``) the endpoints under 30 ps at the global route lost up to 11.6 ps of hold at
 FF once extracted, 10.6 ps at the 99.9th percentile, and no endpoint came within 30 ps at SS. The global route
-therefore repairs hold to 18 ps (6 + 11.6, rounded up). The ECO stage repairs any endpoint still under 6.5 ps at SS
+therefore repairs hold to 18 ps (6 + 11.6, rounded up). Release 1.1 (run 013) measured up to 12.5 ps at FF, 11.2 ps at
+the 99.9th percentile, and the worst internal endpoint still had +7.8 ps once extracted. The ECO stage repairs any endpoint still under 6.5 ps at SS
 or FF by moving cells on its path to a slower threshold voltage, and the leakage recovery keeps 6.5 ps. The extra
 0.5 ps covers the difference between the flow's extraction and the sign-off command's, which stayed within 0.2 ps
 in runs 008 to 011. The project's
@@ -816,9 +817,9 @@ place of a cell of its bin, spread over the bin's cells, and the kinds are inter
 east, so every region gets every kind. Detailed placement then legalizes the spares with the other cells, so none
 lands in the keep-out or on an SRAM.
 
-On run 011's floorplan and global placement, the place stage puts the spares as below. Placed cells are the standard
-cells of the legalized design without taps and spares. Legalization moves a spare by 0.36 um on average and by
-0.94 um at most.
+In release 1.1 (run 013) the place stage put the spares as below, on the same global placement as run 011's.
+Placed cells are the standard cells of the legalized design without taps and spares. Legalization moves a spare by
+0.36 um on average and by 0.94 um at most.
 
 .. list-table::
    :header-rows: 1
@@ -853,7 +854,8 @@ cells of the legalized design without taps and spares. Legalization moves a spar
 The list A island has a little less than its share, partly because the port buffers on the west edge are added after
 the spares. The spares and their ties take 79 um\ :sup:`2`, which raises the utilization of the frozen outline by
 0.27 points, and they leak 0.063 uW at TT. Adding them takes about a second of the place stage. The table compares
-the place and clock tree stages on run 011's floorplan with and without the spares.
+the place and clock tree stages of run 011, without the spares, and run 013, with them. A trial placement on run
+011's floorplan at 4 threads gave the same figures and the legalization moves above.
 
 .. list-table::
    :header-rows: 1

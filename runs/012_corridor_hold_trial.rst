@@ -1,6 +1,6 @@
-====================================================
+=====================================================
 012 Trial: monitor corridor, hold margin, mode timing
-====================================================
+=====================================================
 
 This trial laid out the frozen RTL (commit 6f2c093) from the floorplan to the views with the monitor corridor and
 landing, the global route stage repairing hold to 18 ps, the ECO and recovery stages keeping 6 ps of hold, the

@@ -119,3 +119,21 @@ SIGNOFF_ARGS=--record``, and the sign-off command's ``record`` check compares la
      - 0
      - 0
      - 7,619
+   * - `012 <012_corridor_hold_trial.rst>`_
+     - 0ed44d1 to ea3b6a3
+     - trial in a working tree: monitor corridor, 18 ps hold target, compact views; own checks only, no spares
+     - +5.0
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - n/a
+   * - `013 <013_release_1_1.rst>`_
+     - ee7ba1f
+     - release 1.1: corridor, hold margin, spares, shift models, clean build and full sign-off, SIGNOFF PASS
+     - +5.0
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 7,741

@@ -4,18 +4,18 @@ roach_ploc,bench_builds,8
 roach_ploc,bench_pass_clusters,8329
 roach_ploc,bench_passes,115
 roach_ploc,bench_window_radius,5
-roach_ploc,cell_area_um2,7619.23
+roach_ploc,cell_area_um2,7741.12
 roach_ploc,core_area_um2,29391.1
 roach_ploc,die_area_um2,30985.6
 roach_ploc,die_aspect_ratio,2
 roach_ploc,excepted_endpoints,180
 roach_ploc,exceptions,14
-roach_ploc,hold_slack_ns,0.004344
+roach_ploc,hold_slack_ns,0.006352
 roach_ploc,max_delays_ns,0.889
 roach_ploc,pass_bound_excess_cycles,-139
 roach_ploc,period_ns,0.889
-roach_ploc,power_mw,70.6179
-roach_ploc,setup_slack_ns,0.005009
+roach_ploc,power_mw,70.913
+roach_ploc,setup_slack_ns,0.005008
 roach_ploc,synth_cells,55915
-roach_ploc,timed_endpoints,26226
-roach_ploc,wire_length_um,272948
+roach_ploc,timed_endpoints,26326
+roach_ploc,wire_length_um,278824

@@ -7,90 +7,114 @@ pass by pass until one cluster remains, and streams the internal node records to
 The block is one flat hard macro on ASAP7 with six `fakeram_256x128` SRAMs, aimed at 889 ps (1.125 GHz) at SS with
 5% OCV.
 
-![Routed layout, run 011 (release 1.0)](runs/images/011_route.png)
+![Routed layout, run 013 (release 1.1)](runs/images/013_route.png)
 
-Release 1.0 is the frozen design (RTL at commit 6f2c093) on the 2:1 outline, with its leakage recovered and its
-hand-off views built. `make signoff` ran from an empty build folder on a clean clone of commit ecf5117, in one go at
-8 threads in 84 minutes, and gave `SIGNOFF PASS roach_ploc: 28 passed` in both modes at SS, TT and FF (run 011). The
-project's own checks (floorplan, Vt mix, scan shift and four-state reset simulation) and the views check with its
-five fault cases passed on the final layout. `signoff/pending` lists nothing, because nothing fails. How the GPU top
-connects the block is in `doc/integration.rst`.
+Release 1.1 is the frozen design (RTL at commit 6f2c093) laid out again from the floorplan on the same 2:1 outline,
+with a corridor and landing that let the GPU top reach the monitor keep-out, 6 ps of hold inside the block for the
+top's flat timing, 600 spare cells, shift-mode timing that sees every register, a compact abstract LEF, shift-mode
+Liberty models and a timed scan enable tree. `make signoff` ran from an empty build folder on a clean clone of
+commit ee7ba1f, in one go at 8 threads in 91 minutes, and gave `SIGNOFF PASS roach_ploc: 28 passed` in both modes at
+SS, TT and FF (run 013). The project's own checks passed on the final layout with their fault cases (floorplan, Vt mix, scan shift and four-state reset simulation, views, timing and scan enable: 11 of 11 with the sign-off command).
+`signoff/pending` lists nothing, because nothing fails. How the GPU top connects the block is in
+`doc/integration.rst`.
+
+| Release | Commit | Run | Result | Contents |
+|---|---|---|---|---|
+| 1.0 | ecf5117 | 011 | SIGNOFF PASS, 7 of 7 own checks | Frozen RTL on the 2:1 outline, leakage recovery, hand-off views |
+| 1.1 | ee7ba1f | 013 | SIGNOFF PASS, 11 of 11 own checks | Monitor corridor and landing, 6 ps internal hold, spare cells, shift-mode timing and models, compact abstract, scan enable timing |
+
+Each release builds from its own commit with `make signoff`.
 
 ## Targets and results
 
-Figures come from run 011 (release 1.0) on commit ecf5117, with the RTL frozen at commit 6f2c093, unless the row
+Figures come from run 013 (release 1.1) on commit ee7ba1f, with the RTL frozen at commit 6f2c093, unless the row
 names another run. Later commits change only documents. The block is flat, so the sign-off command's timing is
 already the whole block's. Paths that touch the SRAMs rest on their typical-only view and are estimates.
 
 | Target | Specification | Measured | Where | Status |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 889 ps, setup slack >= 0 | +5.0 ps in `func`, +650.7 ps in `shift` (extracted, propagated clocks) | run 011 | met |
-| Setup at FF | >= 0 | +164.0 ps in `func`, +777.3 ps in `shift` | run 011 | met |
-| Hold at SS and FF | >= 0 | +24.0 ps at SS and +4.3 ps at FF in both modes | run 011 | met |
-| Ring clock | 10 ns | met in both modes | run 011 | met |
-| Leaf, node and ring port budgets | 355, 445 and 4,500 ps | in the constraints, sign-off `sdc` 21 of 21, port registers within 20.0 ps of the mean clock arrival | run 011 | met |
-| Cells | about 50,000 | 55,915 synthesized; 60,407 placed after routing, without taps and fill | runs 003, 011 | met |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 889 ps, setup slack >= 0 | +5.0 ps in `func`, +648.9 ps in `shift` (extracted, propagated clocks) | run 013 | met |
+| Setup at FF | >= 0 | +164.1 ps in `func`, +776.4 ps in `shift` | run 013 | met |
+| Hold at SS and FF | >= 0 | +8.5 ps at SS and +6.4 ps at FF in both modes, both on a scan input port path | run 013 | met |
+| Hold between the block's registers and SRAMs | >= 6 ps at SS and FF in both modes | +34.8 ps at SS and +7.8 ps at FF in both modes | run 013, sign-off and own timing check | met |
+| Ring clock | 10 ns | met in both modes | run 013 | met |
+| Leaf, node and ring port budgets | 355, 445 and 4,500 ps | in the constraints, sign-off `sdc` 21 of 21, port registers within 26.1 ps of the mean clock arrival at SS | run 013 | met |
+| Cells | about 50,000 | 55,915 synthesized; 60,983 placed after routing, without taps, fill and the 707 spare and tie cells | runs 003, 013 | met |
 | Window radius | 3 to 5, nearest the size | 5 | run 001 | met |
-| Pass bound | excess <= 0 | -139 cycles on the workload run | run 011, sign-off `goals` | met |
-| Outline | 2:1, 53% utilization, die at most 31,000 um2 | die 248.940 x 124.470 um, 2.0000:1, 30,986 um2; core 244.620 x 120.150 um sized from 53% of the scan-inserted netlist plus SRAM footprints; 55.0% with the SRAMs after routing | run 011, sign-off `goals`, floorplan and views checks | met |
-| Keep-out | 24 x 24 um at mid-height, 40% of the die width | 87.576 to 111.576 um by 50.235 to 74.235 um, no cell and no M1-M5 shape inside, open in the abstract LEF | run 011, floorplan and views checks | met |
-| Layers | M1-M7 signals, M8-M9 supply | signal wires on M2 to M7, supply pins on M9; sign-off `routing` | run 011 | met |
-| Full scan | every flop a scan flop | 6,110 scan flops in ten chains, scan shift simulation passes on the final netlist | run 011 | met |
+| Pass bound | excess <= 0 | -139 cycles on the workload run | run 013, sign-off `goals` | met |
+| Outline | 2:1, 53% utilization, die at most 31,000 um2 | die 248.940 x 124.470 um, 2.0000:1, 30,986 um2; core 244.620 x 120.150 um sized from 53% of the scan-inserted netlist plus SRAM footprints; 55.4% with the SRAMs after routing | run 013, sign-off `goals`, floorplan and views checks | met |
+| Keep-out | 24 x 24 um at mid-height, 40% of the die width | 87.576 to 111.576 um by 50.235 to 74.235 um, no cell and no M1-M5 shape inside, open in the abstract LEF | run 013, floorplan and views checks | met |
+| Monitor access | 32 wires from the north edge down to M5 in the keep-out | M7 corridor x 94.660 to 99.780 um from the north edge to y 73.467 um (40 tracks at 0.128 um), M6 landing up to the keep-out's edge at 74.235 um (12 tracks); free of the block's wires and open in the abstract | run 013, floorplan and views checks | met |
+| Layers | M1-M7 signals, M8-M9 supply | signal wires on M2 to M7, supply pins on M9; sign-off `routing` | run 013 | met |
+| Full scan | every flop a scan flop | 6,110 scan flops and 50 spare scan flops in ten chains, scan shift simulation passes on the final netlist | run 013 | met |
 | Clock gating | gated units | 5 ICG gates | run 001 | met |
-| Static IR drop | 3% per rail, 5 mW per SRAM | 1.01% (7.0 mV) on each rail, fed at the M9 pins | run 011 | met |
-| Power | recorded | 70.6 mW at TT on the workload run, 49.0 mW of it the SRAMs as stated | run 011 | recorded |
-| Vt mix | SLVT <= 28%, RVT >= 35% | SLVT 813 (1.3%), LVT 3,231 (5.3%), RVT 56,363 (93.3%) | run 011, own Vt check | met |
-| Leakage recovery | Vt counts and TT leakage by class before and after | standard cells 88.3 uW before, 16.3 uW after (SLVT 77.0 to 6.1 uW); SRAMs 774 uW apart | run 011 | done |
-| Hand-off views | GDS, LEF, netlist, SPEF, SDC, Liberty SS and FF | built by `make views`, views check passes and fails on its five fault cases | run 011 | done |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | run 011, sign-off `mutants` | met |
-| Coverage | 90% of lines and branches | 100% and 98.9% | run 011, sign-off `coverage` | met |
+| Static IR drop | 3% per rail, 5 mW per SRAM | 1.01% (7.05 mV) on VDD and 0.76% (5.29 mV) on VSS, fed at the M9 pins | run 013 | met |
+| Power | recorded | 70.9 mW at TT on the workload run, 49.0 mW of it the SRAMs as stated | run 013 | recorded |
+| Vt mix | SLVT <= 28%, RVT >= 35% | SLVT 883 (1.4%), LVT 3,376 (5.5%), RVT 56,724 (93.0%); spares all RVT | run 013, own Vt check | met |
+| Leakage recovery | Vt counts and TT leakage by class before and after | standard cells 88.3 uW before, 16.9 uW after (SLVT 77.0 to 6.6 uW); spares 0.06 uW and SRAMs 774 uW apart | run 013 | done |
+| Spare cells | about 1% of the cells, RVT, tied, for metal-only ECOs | 600 spares (550 gates, 50 scan flops on the chains) and 107 tie cells, placed by cell density; `equiv` and `rtl` pass | run 013 | done |
+| Hand-off views | GDS, LEF, netlist, SPEF, SDC, Liberty | built by `make views`; abstract LEF 70,429 bytes; Liberty for `func` and `shift` at SS and FF; views check passes and fails on its ten fault cases | run 013 | done |
+| Scan enable | settles within the 10 ns shift cycle | 395.3 ps from the pin to the last SE pin and 224.0 ps of slew at SS, against 4,971 ps and 320 ps | run 013, own scan enable check | met |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | run 013, sign-off `mutants` | met |
+| Coverage | 90% of lines and branches | 100% and 98.9% | run 013, sign-off `coverage` | met |
 
 ## Leakage
 
 The recovery stage moves cells to a slower threshold voltage by slack on the routed database, between the timing ECO
-and the fill, and keeps 5 ps of setup at SS, 2 ps of hold and every slew and capacitance limit (plan, section
-Leakage). TT leakage from `scripts/vt_report.tcl` in run 011:
+and the fill, and keeps 5 ps of setup at SS, 6.5 ps of hold and every slew and capacitance limit (plan, section
+Leakage). The spare cells stay RVT and are counted apart. TT leakage from `scripts/vt_report.tcl` in run 013:
 
 | Vt | Cells before | Leakage before | Cells after | Leakage after |
 |---|---|---|---|---|
-| RVT | 46,461 (76.9%) | 4.67 uW | 56,363 (93.3%) | 5.59 uW |
-| LVT | 4,878 (8.1%) | 6.59 uW | 3,231 (5.3%) | 4.58 uW |
-| SLVT | 9,068 (15.0%) | 77.01 uW | 813 (1.3%) | 6.11 uW |
-| Standard cells | 60,407 | 88.26 uW | 60,407 | 16.29 uW |
+| RVT | 46,988 (77.1%) | 4.70 uW | 56,724 (93.0%) | 5.62 uW |
+| LVT | 4,907 (8.0%) | 6.65 uW | 3,376 (5.5%) | 4.72 uW |
+| SLVT | 9,088 (14.9%) | 76.98 uW | 883 (1.4%) | 6.55 uW |
+| Standard cells | 60,983 | 88.33 uW | 60,983 | 16.89 uW |
+| Spare and tie cells, RVT | 707 | 0.06 uW | 707 | 0.06 uW |
 | Six SRAMs, as their Liberty states | | 774.0 uW | | 774.0 uW |
-| Block | | 862.3 uW | | 790.3 uW |
-| Twelve blocks | | 10.35 mW | | 9.48 mW |
+| Block | | 862.4 uW | | 791.0 uW |
+| Twelve blocks | | 10.35 mW | | 9.49 mW |
 
 Each remaining SLVT and LVT data cell was tried alone and lost the 5 ps margin with the next threshold voltage, so
-this is the floor for this netlist: every remaining SLVT cell has under 20 ps of setup slack. The clock tree stays on
-LVT, because the whole tree on RVT cost 60 ps of setup between branches.
+this is the floor for this netlist. The clock tree stays on LVT, because the whole tree on RVT cost 65.3 ps of setup
+and moved the port registers 42.0 ps from the mean, over the 40.5 ps limit. Against release 1.0 the standard cells
+leak 0.6 uW more, mostly in the 369 more hold buffers of the 18 ps global route target.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table (`doc/design_review.rst`),
-the integration notes (`doc/integration.rst`), the bit-exact reference model, the full RTL at R = 5 frozen at commit
-6f2c093, the self-checking testbench with eleven runs, the constraints for the `func` and `shift` modes, and the flow
-from synthesis to GDS and views: floorplan on the 2:1 die and power grid, scan replacement and stitching by placement
-with a scan enable tree, placement, clock trees with the SRAM clock advance, global and detailed routing, the
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table (`doc/design_review.rst`,
+rows 1 to 26), the integration notes (`doc/integration.rst`), the bit-exact reference model, the full RTL at R = 5
+frozen at commit 6f2c093, the self-checking testbench with eleven runs, the constraints for the `func` and `shift`
+modes, and the flow from synthesis to GDS and views: floorplan on the 2:1 die with the monitor corridor and landing
+and the power grid, scan replacement, spare cells and stitching by placement with a scan enable tree, placement,
+clock trees with the SRAM clock advance, global routing with hold repair to 18 ps, detailed routing, the
 threshold-voltage ECO on the extracted wires, leakage recovery, fill and the stream, and the hand-off views.
-Release 1.0 (run 011) passed the sign-off command and every check of the project's own from an empty build folder.
+Releases 1.0 (run 011) and 1.1 (run 013) passed the sign-off command and every check of the project's own from an
+empty build folder.
 
 Open:
 
-- The clock tree stays on LVT (923 cells). Only the whole tree was tried on RVT, and moving part of it was not tried.
+- The clock tree stays on LVT. Only the whole tree was tried on RVT, and moving part of it was not tried.
 - The leakage floor is set by the critical paths. Moving it needs more slack on them, for example upsizing RVT gates
   in place of SLVT ones, which changes footprints and routing, or a synthesis that maps the critical cones for RVT.
 - The SRAMs' 774 uW of leakage, 98% of the block's, is the abstract model's figure.
-- Weaknesses the runs show: hold at FF is +4.3 ps, and paths through the SRAMs rest on their typical-only view; the
-  sign-off DRC sampled 65 of 325 windows; the `equiv` and `rtl` checks compare with `scan_enable` at 0. The mutant
-  survivor (the compactor's clock-gate enable stuck on) only costs power and cannot be seen at any port; the
-  testbench section of the plan gives the argument.
-- The Liberty models hold the `func` mode only, and the abstract LEF keeps every obstruction shape as drawn (71 MB),
-  so that the free tracks over the keep-out show. The views check takes each Liberty table's largest entry as its
-  clock-to-output and setup, not a value at one load.
-- The recovery stage's own shift-mode timing reads more hold slack than the sign-off command (+5.8 against +4.3 ps at
-  FF), and finds no path to the sign-off command's worst hold endpoints (a scan input at FF, a leaf input path at
-  SS). Its shift check therefore leaves out checks that the sign-off command makes; the cause was not found (run 011).
+- Weaknesses the runs show: paths through the SRAMs rest on their typical-only view; the sign-off DRC sampled part of
+  the die; the `equiv` and `rtl` checks compare with `scan_enable` at 0. The mutant survivor (the compactor's
+  clock-gate enable stuck on) only costs power and cannot be seen at any port; the testbench section of the plan gives
+  the argument.
+- The hold repair at the global route reaches 18 ps on its own estimate, but the routed estimate reads about 4 ps less
+  and extraction up to 12.5 ps less again (run 013, `make hold-loss`), so the 6 ps inside the block rests on the ECO
+  stage's Vt swaps for the last few endpoints. The ECO could not raise one scan input port path above 6.4 ps at FF,
+  which the ports do not need.
+- The spare cells were placed and checked, but no metal-only ECO has used one yet. The spare flops share the
+  free-running tree with gated registers, which cost 176 hold buffers after the clock tree. Which logic has the setup
+  slack to take a spare is an estimate from run 011 (plan, section Spare cells).
+- The views check takes each Liberty table's largest entry as its clock-to-output and setup, not a value at one load.
+  The compact abstract has not been read by a top-level router. The scan enable check's delay bound is about twelve
+  times the measured delay and only its slew bound is shown failing, and the shortest delay to an SE pin is reported
+  but not bounded.
+- The shift-mode hand-off SDC holds the scan flops' SE pins rather than the port, so that OpenSTA times the gated
+  registers; a timer that passes the clock through a gate with its test enable held needs only the port's case.
 
 ## Using the repository
 
@@ -101,14 +125,17 @@ from `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`) and never copied.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model and case checks, SRAM model test, four-state reset simulation and its fault case, the flow through placement with the floorplan check and its fault cases, the scan shift simulation and its fault cases, the Vt mix check and its fault case, `signoff --early` on the placed database, and `signoff --only lock,design,bench,coverage,mutants` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make recover`, `make finish` | One flow stage each, restarting from the previous stage's database under `build/roach_ploc/`; a stage reruns when the content of its inputs changes, and logs its wall time and peak memory in `logs/stage_times.txt`. `eco` extracts the routed wires in a session of its own and repairs slew, setup and hold on them by moving cells between RVT, LVT and SLVT, which changes no wire. `recover` moves cells to a slower Vt where timing allows, writes `reports/recover.rpt` and `reports/recover_stays.rpt` (why each LVT and SLVT cell stays), times the shift mode, and writes the Vt counts and TT leakage before and after (`reports/vt_eco.rpt`, `reports/vt_recover.rpt`) |
-| `make views` | The hand-off views in `build/roach_ploc/views/`: `roach_ploc.gds`, the abstract `roach_ploc.lef`, the netlist `roach_ploc.v`, `roach_ploc.spef`, the standalone `roach_ploc.func.sdc` and `roach_ploc.shift.sdc`, and the Liberty models `roach_ploc_ss.lib` and `roach_ploc_ff.lib`, each corner written in a session of its own |
-| `make check-views` | The views check and its five fault cases |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make recover`, `make finish` | One flow stage each, restarting from the previous stage's database under `build/roach_ploc/`; a stage reruns when the content of its inputs changes, and logs its wall time and peak memory in `logs/stage_times.txt`. `place` adds the spare cells after global placement. `groute` routes globally, repairs setup and hold on the estimated wires and counts its hold buffers (`reports/route_global.rpt`); `route` routes in detail. `eco` extracts the routed wires in a session of its own and repairs slew, setup and hold on them by moving cells between RVT, LVT and SLVT, which changes no wire. `recover` moves cells to a slower Vt where timing allows, writes `reports/recover.rpt` and `reports/recover_stays.rpt` (why each LVT and SLVT cell stays), and writes the Vt counts and TT leakage before and after (`reports/vt_eco.rpt`, `reports/vt_recover.rpt`) |
+| `make views` | The hand-off views in `build/roach_ploc/views/`: `roach_ploc.gds`, the abstract `roach_ploc.lef`, the netlist `roach_ploc.v`, `roach_ploc.spef`, the standalone `roach_ploc.func.sdc` and `roach_ploc.shift.sdc`, and the Liberty models `roach_ploc_ss.lib`, `roach_ploc_ff.lib`, `roach_ploc_shift_ss.lib` and `roach_ploc_shift_ff.lib`, each corner and mode written in a session of its own |
+| `make check-views` | The views check and its ten fault cases |
+| `make check-timing`, `make check-timing-faults` | Each mode timed on the final layout at SS and FF, held to 5 ps of setup, 6 ps of internal hold and 0 at the ports, with every scan flop timed; the shift check must fail on shortened scan hops and on the port held at 1 |
+| `make check-scan-enable`, `make check-scan-enable-fault` | The scan enable tree's delay and slew at SS against the shift cycle, and a copy with a weak root buffer that must fail |
+| `make hold-loss` | The hold that each endpoint loses from the global route's estimate to the extracted wires |
 | `make synth-timing` | SS timing of the synthesized netlist with no wires |
 | `make scan-shift` | The scan shift simulation through every chain of the placed netlist |
 | `make scan-shift-fault` | The same simulation on a copy with two chain entries swapped and on one with a scan input cut, each of which must fail |
 | `make vt-mix` | Cell counts by Vt with TT leakage, held to the Vt mix (`VT_DB=` picks the database) |
-| `make signoff` | Rebuilds to GDS and the views, then runs the sign-off command, the project's own checks and the views check on the final layout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); run it from an empty build folder for a release |
+| `make signoff` | Rebuilds to GDS and the views, then runs the sign-off command and the project's own checks on the final layout: floorplan, Vt mix, scan shift and reset simulation, views, timing and scan enable, each fault set included (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); run it from an empty build folder for a release |
 | `signoff run signoff/roach_ploc.toml --only bench` | The testbench's eleven runs on the RTL |
 
 | Folder | Contents |
@@ -119,7 +146,7 @@ from `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`) and never copied.
 | `tests/` | Generated cases (`tests/cases/`, with their generator), the SRAM model test, and the fault cases of the floorplan, Vt mix, reset, scan shift and views checks |
 | `constraints/` | The SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one for each stage |
-| `scripts/` | The CI and sign-off drivers, the floorplan, Vt and views checks, and the scan shift and reset simulations |
+| `scripts/` | The CI and sign-off drivers, the floorplan, Vt, views, timing and scan enable checks, the hold loss measurement, and the scan shift and reset simulations |
 | `signoff/` | The sign-off configuration, the specification's locked limits and the open items (`signoff/pending`) |
 | `doc/` | The plan, the interface specification, the design review and the integration notes |
 | `runs/` | The run table and a record of each run that decided something |
