@@ -142,8 +142,9 @@ extraction lost up to 12.5 ps more on an internal endpoint (``make hold-loss`` o
 under 30 ps at FF, 11.2 ps at the 99.9th percentile, 1.0 ps median; none under 30 ps at SS). Before the ECO the
 extracted wires gave +7.8 ps of internal hold at FF, and one port path, ``scan_in[7]`` into the drain's queue, at
 -2.6 ps at SS and +3.1 ps at FF. The ECO moved one cell of that path to a slower Vt, which brought it to +8.8 and
-+6.4 ps, and could not raise it to 6.5 ps at FF. The ECO's hold repair at SS is new in this release, and without it
-this port path would have failed sign-off::
++6.4 ps, and could not raise it to 6.5 ps at FF. The swap came from the FF round, and the SS round then found no
+endpoint under 6.5 ps. Release 1.0's ECO, which repaired hold at FF only and to 2 ps, would have left this path at
+-2.6 ps at SS and failed sign-off::
 
   Slower Vt, round 1: 1 endpoints under 6.5 ps, 1 cells swapped
   Slower Vt, round 2: 1 endpoints under 6.5 ps, 0 cells swapped
