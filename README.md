@@ -14,14 +14,15 @@ with a corridor and landing that let the GPU top reach the monitor keep-out, 6 p
 top's flat timing, 600 spare cells, shift-mode timing that sees every register, a compact abstract LEF, shift-mode
 Liberty models and a timed scan enable tree. `make signoff` ran from an empty build folder on a clean clone of
 commit ee7ba1f, in one go at 8 threads in 91 minutes, and gave `SIGNOFF PASS roach_ploc: 28 passed` in both modes at
-SS, TT and FF (run 013). The project's own checks passed on the final layout with their fault cases (floorplan, Vt mix, scan shift and four-state reset simulation, views, timing and scan enable: 11 of 11 with the sign-off command).
-`signoff/pending` lists nothing, because nothing fails. How the GPU top connects the block is in
-`doc/integration.rst`.
+SS, TT and FF (run 013). The project's ten own checks passed on the final layout: floorplan, Vt mix, scan shift and
+four-state reset simulation, and the views, timing and scan enable checks with their fault sets. With the sign-off
+command they make 11 of 11 in the sign-off script. `signoff/pending` lists nothing, because nothing fails. How the GPU
+top connects the block is in `doc/integration.rst`.
 
 | Release | Commit | Run | Result | Contents |
 |---|---|---|---|---|
-| 1.0 | ecf5117 | 011 | SIGNOFF PASS, 7 of 7 own checks | Frozen RTL on the 2:1 outline, leakage recovery, hand-off views |
-| 1.1 | ee7ba1f | 013 | SIGNOFF PASS, 11 of 11 own checks | Monitor corridor and landing, 6 ps internal hold, spare cells, shift-mode timing and models, compact abstract, scan enable timing |
+| 1.0 | ecf5117 | 011 | SIGNOFF PASS, 7 of 7 checks of the sign-off script | Frozen RTL on the 2:1 outline, leakage recovery, hand-off views |
+| 1.1 | ee7ba1f | 013 | SIGNOFF PASS, 11 of 11 checks of the sign-off script | Monitor corridor and landing, 6 ps internal hold, spare cells, shift-mode timing and models, compact abstract, scan enable timing |
 
 Each release builds from its own commit with `make signoff`.
 
