@@ -25,7 +25,7 @@ Ports
      - 1
      - south
      -
-     - 889 ps in func, 10 ns in shift
+     - 889 ps in func (1.125 GHz grade) or 800 ps (1.25 GHz grade), 10 ns in shift
    * - ``core_rst_n``
      - in
      - 1
@@ -361,8 +361,10 @@ The ring side copies a status word from the core by a four-phase request and ack
 whenever it is idle. One handshake takes 6 ``ring_clk`` cycles (60 ns) in func mode, and the next one starts as it
 ends, so while neither side is reset the ring side copies a word on every sixth ``ring_clk`` edge. A change in the
 core appears in the ring-side copy within 12 ``ring_clk`` cycles, and a capture taken after that reads it. After a
-core reset ends, the core answers no request for 48 ``core_clk`` cycles, so its reset event appears within 48
-``core_clk`` plus 12 ``ring_clk`` cycles (about 163 ns).
+core reset ends, the core answers no request for a hold-off of the fewest whole ``core_clk`` cycles that last at
+least 42.6 ns: 48 cycles at 889 ps and 54 cycles at 800 ps. Its reset event therefore appears within the hold-off
+plus 12 ``ring_clk`` cycles (about 163 ns) at either period. Releases 1.0 to 1.2 hold off 48 cycles at any clock, which
+meets the rule only at 889 ps.
 
 Each event (short build, long build, core reset) waits in the core until a status word takes it. An event raised in
 the cycle in which a word is loaded goes into that word. The core-reset event is raised throughout a core reset,
