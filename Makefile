@@ -2,8 +2,9 @@
 
 # Settings
 DESIGN := roach_ploc
+LEVEL ?= roach_ploc
 THREADS ?= 8
-BUILD ?= build/$(DESIGN)
+BUILD ?= build/$(LEVEL)
 FLOW_HOME ?= /opt/orfs/flow
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 FUNC_SDC ?= constraints/$(DESIGN).func.sdc
@@ -13,15 +14,32 @@ DIE_WIDTH ?= 248.940
 DIE_HEIGHT ?= 124.470
 SCAN_CHAINS ?= 10
 
+# Levels
+# A level's design description names its RTL and testbench and gives its core clock period, which the synthesis
+# target, the constraints, the recovery's port window and the reset simulation all take from it. The 1.25 GHz
+# level runs on release 1.2's patched RTL, made by eco-sources, until its own RTL exists.
+ECO_BUILD ?= build/$(DESIGN)_eco
+ECO_SRC := $(ECO_BUILD)/src
+LEVEL_DESIGN.roach_ploc := design.json
+LEVEL_SOURCES.roach_ploc :=
+LEVEL_DESIGN.roach_ploc_1g25 := designs/roach_ploc_1g25.json
+LEVEL_SOURCES.roach_ploc_1g25 := $(ECO_SRC)/design.json
+LEVEL_DESIGN := $(LEVEL_DESIGN.$(LEVEL))
+LEVEL_SOURCES := $(LEVEL_SOURCES.$(LEVEL))
+ifeq ($(LEVEL_DESIGN),)
+$(error No design description for the level $(LEVEL))
+endif
+
 # Folders and inputs
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
 RTL := design.json $(sort $(wildcard rtl/*.sv))
-SDC := $(sort $(wildcard constraints/*.sdc))
+LEVEL_RTL := $(LEVEL_DESIGN) $(sort $(wildcard rtl/*.sv)) $(if $(LEVEL_SOURCES),eco/rtl.patch scripts/eco_sources.sh)
+SDC := $(sort $(wildcard constraints/*.sdc)) constraints/core_period.tcl $(LEVEL_DESIGN)
 
 # Tool environment
-export THREADS FLOW_HOME NETLIST FUNC_SDC DIE_WIDTH DIE_HEIGHT SCAN_CHAINS
+export THREADS FLOW_HOME NETLIST FUNC_SDC DIE_WIDTH DIE_HEIGHT SCAN_CHAINS LEVEL_DESIGN
 export FLOW_DIR := $(CURDIR)/flow
 export RESULTS_DIR := $(BUILD)
 export REPORTS_DIR := $(REPORTS)
@@ -54,7 +72,7 @@ define stamp
 endef
 
 $(STAMPS)/synth.hash: FORCE
-	$(call stamp,flow/synth.tcl $(RTL),)
+	$(call stamp,flow/synth.tcl constraints/core_period.tcl $(LEVEL_RTL),)
 
 $(STAMPS)/floorplan.hash: FORCE
 	$(call stamp,flow/floorplan.tcl flow/pdn.tcl $(SDC) $(FUNC_SDC),$(NETLIST) $(FUNC_SDC) $(DIE_WIDTH) $(DIE_HEIGHT) $(THREADS))
@@ -80,8 +98,8 @@ $(STAMPS)/recover.hash: FORCE
 $(STAMPS)/finish.hash: FORCE
 	$(call stamp,flow/finish.tcl,$(THREADS))
 
-# Synthesize
-$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.hash
+# Synthesize the level's RTL for its core period
+$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.hash $(LEVEL_SOURCES)
 	@mkdir -p $(LOGS) $(@D)
 	SYNTH_OUT=$(@D) $(call timed,synth) yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
 
@@ -248,7 +266,7 @@ check-floorplan-faults: $(BUILD)/place.odb
 
 # Run the early sign-off on the placed design
 early: $(BUILD)/place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.odb
 
 # Shift a pattern through every chain of the placed netlist
 scan-shift: $(BUILD)/place.odb
@@ -277,8 +295,6 @@ vt-mix-fault: $(BUILD)/place.odb
 # Release 1.2: metal-only ECO on release 1.1's final layout
 # The patches in eco/ go onto a copy of the RTL and testbench, the copy is synthesized by the frozen script for
 # equivalence, and the ECO scripts edit, route and stream release 1.1's final database.
-ECO_BUILD ?= build/$(DESIGN)_eco
-ECO_SRC := $(ECO_BUILD)/src
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_TOML := signoff/$(DESIGN)_eco.toml
@@ -293,7 +309,7 @@ $(STAMPS)/eco_sources.hash: FORCE
 	$(call stamp,$(ECO_PATCHES) scripts/eco_sources.sh $(RTL) $(sort $(wildcard tb/*)),)
 
 $(STAMPS)/eco_synth.hash: FORCE
-	$(call stamp,flow/synth.tcl $(ECO_PATCHES) $(RTL),)
+	$(call stamp,flow/synth.tcl constraints/core_period.tcl $(ECO_PATCHES) $(RTL),)
 
 $(STAMPS)/eco_layout.hash: FORCE
 	$(call stamp,eco/eco.tcl eco/eco_route.tcl eco/eco_splice.py eco/eco_finish.tcl eco/eco_picture.py $(ECO_TOML),$(THREADS))
@@ -305,10 +321,10 @@ $(STAMPS)/eco_views.hash: FORCE
 $(ECO_SRC)/design.json: $(STAMPS)/eco_sources.hash
 	bash scripts/eco_sources.sh $(ECO_SRC)
 
-# Synthesize the patched RTL with the frozen script, which reads design.json from its folder
+# Synthesize the patched RTL with the frozen script, from the copy of design.json beside it, at release 1.1's period
 $(ECO_BUILD)/synth/$(DESIGN).v: $(STAMPS)/eco_synth.hash $(ECO_SRC)/design.json
 	@mkdir -p $(ECO_LOGS) $(@D)
-	$(call timed,eco_synth) sh -c 'cd $(ECO_SRC) && SYNTH_OUT=$(CURDIR)/$(@D) \
+	$(call timed,eco_synth) sh -c 'cd $(ECO_SRC) && SYNTH_OUT=$(CURDIR)/$(@D) LEVEL_DESIGN=design.json \
 	  yosys -q -l $(CURDIR)/$(ECO_LOGS)/synth.log -c $(CURDIR)/flow/synth.tcl'
 
 # Edit release 1.1's final database, route the changed nets with every other net held, wire them in and stream

@@ -76,34 +76,34 @@ set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 # The raw core reset is asynchronous and feeds only the first stage of its synchronizer.
 # Its delay is bounded to one core period in place of a setup check.
-set_max_delay 889 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_core_reset_synchronizer.first_stage_reg/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_core_reset_synchronizer.first_stage_reg/D]
 # The raw core reset has no hold relation to core_clk, so its hold check is removed.
 set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_core_reset_synchronizer.first_stage_reg/D]
 # The raw ring reset is asynchronous and feeds only the first stage of its synchronizer.
 # Its delay is bounded to one core period in place of a setup check.
-set_max_delay 889 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins u_ring_reset_synchronizer.first_stage_reg/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins u_ring_reset_synchronizer.first_stage_reg/D]
 # The raw ring reset has no hold relation to ring_clk, so its hold check is removed.
 set_false_path -hold -from [get_ports ring_rst_n] -to [get_pins u_ring_reset_synchronizer.first_stage_reg/D]
 
 # Ring to core crossings
 # Start is a level from the ring control register into a two-flop synchronizer. Its delay is
 # bounded to one core period, so that it settles within a destination cycle.
-set_max_delay 889 -ignore_clock_latency -from [get_cells ring_start_reg] -to [get_pins u_start_synchronizer.first_stage_reg/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells ring_start_reg] -to [get_pins u_start_synchronizer.first_stage_reg/D]
 # Start has no hold relation to core_clk, so its hold check is removed.
 set_false_path -hold -from [get_cells ring_start_reg] -to [get_pins u_start_synchronizer.first_stage_reg/D]
 # The status request enters a two-flop synchronizer. Its delay is bounded to one core period.
-set_max_delay 889 -ignore_clock_latency -from [get_cells status_request_reg] -to [get_pins u_request_synchronizer.first_stage_reg/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells status_request_reg] -to [get_pins u_request_synchronizer.first_stage_reg/D]
 # The status request has no hold relation to core_clk, so its hold check is removed.
 set_false_path -hold -from [get_cells status_request_reg] -to [get_pins u_request_synchronizer.first_stage_reg/D]
 
 # Core to ring crossings
 # The status acknowledge enters a two-flop synchronizer. Its delay is bounded to one core period.
-set_max_delay 889 -ignore_clock_latency -from [get_cells status_acknowledge_reg] -to [get_pins u_ring_register.u_acknowledge_synchronizer.first_stage_reg/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells status_acknowledge_reg] -to [get_pins u_ring_register.u_acknowledge_synchronizer.first_stage_reg/D]
 # The status acknowledge has no hold relation to ring_clk, so its hold check is removed.
 set_false_path -hold -from [get_cells status_acknowledge_reg] -to [get_pins u_ring_register.u_acknowledge_synchronizer.first_stage_reg/D]
 # The held status word is loaded on the edge that raises the acknowledge and holds until the next
 # request. The ring side copies it only once the acknowledge is through its synchronizer, so its
 # delay is bounded to one core period, as the acknowledge's is.
-set_max_delay 889 -ignore_clock_latency -from [get_cells status_word*] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells status_word*] -to [get_clocks ring_clk]
 # The held word never changes near the ring side's copy, so its hold check is removed.
 set_false_path -hold -from [get_cells status_word*] -to [get_clocks ring_clk]

@@ -1,7 +1,8 @@
 # Roach-PLOC functional mode
 
 # Clocks
-create_clock -name core_clk -period 889 [get_ports core_clk]
+source [file join [file dirname [info script]] core_period.tcl]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # Scan shift is off in functional mode, so scan_enable is held at 0.

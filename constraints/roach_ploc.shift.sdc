@@ -1,6 +1,8 @@
 # Roach-PLOC scan shift mode
 
 # Clocks
+# The crossings' bounds in the common constraints keep the functional core period.
+source [file join [file dirname [info script]] core_period.tcl]
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 

@@ -454,7 +454,7 @@ proc clock_slew {} {
   return $worst
 }
 
-set core_period 889.0
+set core_period [get_property [get_clocks core_clk] period]
 set window_limit [expr {0.05 * $core_period - $window_guard}]
 set window_before [clock_window core_clk]
 set slew_before [clock_slew]

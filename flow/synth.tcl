@@ -24,8 +24,8 @@ foreach lib [concat $logic_libs [list $flop_lib $sram_lib]] {
   read_liberty -lib $lib
 }
 
-# Read the RTL named in design.json
-set handle [open design.json]
+# Read the RTL named in the level's design description
+set handle [open $::env(LEVEL_DESIGN)]
 set design [read $handle]
 close $handle
 regexp {"top":\s*"([^"]+)"} $design -> top
@@ -52,9 +52,10 @@ dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
 
 # Map logic for delay, in one ABC process since the design is flat
-# ABC times only the logic between flops, so its target is the period less 390 ps for the scan flop's
-# clock-to-output and setup (110), uncertainty (27), derate (45) and wires (about 200).
-set period_ps 889
+# ABC times only the logic between flops, so its target is the level's core period less 390 ps for the scan
+# flop's clock-to-output and setup (110), uncertainty (27), derate (45) and wires (about 200).
+source [file join [file dirname [info script]] .. constraints core_period.tcl]
+set period_ps $core_period
 set logic_target_ps [expr {$period_ps - 390}]
 set constraints $out/abc.constr
 set handle [open $constraints w]

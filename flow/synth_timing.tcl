@@ -1,6 +1,6 @@
 # Roach-PLOC synthesized netlist timing at SS
 
-set synth build/roach_ploc/synth
+set synth $::env(RESULTS_DIR)/synth
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Read the kit, a ps and fF library first for the units
@@ -18,7 +18,7 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 # Link the netlist without wires
 read_verilog $synth/roach_ploc.v
 link_design roach_ploc
-read_sdc constraints/roach_ploc.func.sdc
+read_sdc $::env(FUNC_SDC)
 
 # Report the 20 worst paths
 set worst [lrange [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] 0 19]

@@ -2,8 +2,12 @@
 
 `timescale 1ns/1ps
 
-module reset_tb;
+module reset_tb #(
+  parameter int CORE_PERIOD_PS = 0
+);
 
+  localparam int CORE_HIGH_PS = CORE_PERIOD_PS / 2;
+  localparam int CORE_LOW_PS = CORE_PERIOD_PS - CORE_HIGH_PS;
   localparam int CHAINS = 10;
   localparam int RING_BITS = 42;
   localparam int LEAVES = 4;
@@ -72,10 +76,18 @@ module reset_tb;
     .scan_out(scan_out)
   );
 
-  // Run the core clock at 889 ps and the ring clock at 10 ns, out of phase
+  // Run the core clock at the level's period and the ring clock at 10 ns, out of phase
+  initial begin
+    if (CORE_PERIOD_PS <= 0) begin
+      $display("FAIL no core clock period given");
+      $finish;
+    end
+    $display("Core clock period %0d ps", CORE_PERIOD_PS);
+  end
+
   always begin
-    #0.444 core_clk = 1'b1;
-    #0.445 core_clk = 1'b0;
+    #(CORE_HIGH_PS / 1000.0) core_clk = 1'b1;
+    #(CORE_LOW_PS / 1000.0) core_clk = 1'b0;
   end
 
   initial begin

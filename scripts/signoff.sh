@@ -4,6 +4,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
+# Take the core period of release 1.1 and its ECO
+export LEVEL_DESIGN=design.json
 build=build/roach_ploc
 final=$build/final
 out=build/signoff_own

@@ -12,14 +12,16 @@ gds = "build/roach_ploc/final/roach_ploc.gds"
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.v"]
 
-# Modes
+# Modes, with the core period from the design description
 [[mode]]
 name = "func"
 sdc = ["constraints/roach_ploc.func.sdc"]
+vars = { LEVEL_DESIGN = "design.json" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/roach_ploc.shift.sdc"]
+vars = { LEVEL_DESIGN = "design.json" }
 
 # Clock and reset drivers
 [[timing.port]]

@@ -42,14 +42,16 @@ max = 9
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.v"]
 
-# Modes
+# Modes, with the core period from the design description
 [[mode]]
 name = "func"
 sdc = ["constraints/roach_ploc.func.sdc"]
+vars = { LEVEL_DESIGN = "eco/design.json" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/roach_ploc.shift.sdc"]
+vars = { LEVEL_DESIGN = "eco/design.json" }
 
 # Clock and reset drivers
 [[timing.port]]
