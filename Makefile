@@ -399,6 +399,20 @@ signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/$(DESIGN)_ff.lib
 	echo "Release 1.1 sign-off:"; tail -n 16 $(LOGS)/signoff_release.log; \
 	[ "$$(cat $(LOGS)/signoff_release.status)" = 0 ] && [ $$eco_build -eq 0 ] && [ $$eco_status -eq 0 ]
 
+# Report the worst setup paths of the placed and clock tree databases at SS, by unit and cause
+.PHONY: paths paths-cts
+paths: $(BUILD)/place.odb
+	@mkdir -p $(REPORTS)
+	PATHS_DB=$(BUILD)/place.odb PATHS_OUT=$(REPORTS)/paths_place.tsv PATHS_COUNT=2000 \
+	  $(OPENROAD) -log $(LOGS)/paths_place.log scripts/trial_paths.tcl
+	python3 scripts/trial_groups.py $(REPORTS)/paths_place.tsv 100 | tee $(REPORTS)/paths_place_groups.rpt
+
+paths-cts: $(BUILD)/cts.odb
+	@mkdir -p $(REPORTS)
+	PATHS_DB=$(BUILD)/cts.odb PATHS_PROPAGATED=1 PATHS_OUT=$(REPORTS)/paths_cts.tsv PATHS_COUNT=2000 \
+	  $(OPENROAD) -log $(LOGS)/paths_cts.log scripts/trial_paths.tcl
+	python3 scripts/trial_groups.py $(REPORTS)/paths_cts.tsv 100 | tee $(REPORTS)/paths_cts_groups.rpt
+
 # Run every CI check
 ci:
 	bash scripts/ci.sh

@@ -20,7 +20,13 @@ foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 source $platform/setRC.tcl
 
-# Time the functional mode on placement parasitics with ideal clocks
+# Time the functional mode on placement parasitics
+# Clocks stay ideal on a placement and are propagated once the database holds the clock tree.
+# The clock wires take M5's resistance, as the clock tree stage sets them.
+set ::clock_tree_built [expr {[info exists ::env(PATHS_PROPAGATED)] && $::env(PATHS_PROPAGATED)}]
+if {$::clock_tree_built} {
+  set_wire_rc -clock -layer M5
+}
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 set block [ord::get_db_block]
@@ -62,6 +68,7 @@ set handle [open $out w]
 puts $handle [join {rank slack_ps start end stages cell_ps wire_ps data_ps longest_net_um longest_net max_fanout fanout_net sram port} "\t"]
 set rank 0
 set endpoints {}
+set internal_endpoints {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
   incr rank
   set slack [get_property $path_end slack]
@@ -118,12 +125,53 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count $count -en
   puts $handle [join [list $rank [format %.1f $slack] $start $end $stages [format %.1f $cell_delay] \
     [format %.1f $wire_delay] [format %.1f $data] [format %.1f $longest] $longest_net $fanout $fanout_net $sram $port] "\t"]
   lappend endpoints [get_property $path_end endpoint]
+  if {!$port} {
+    lappend internal_endpoints [get_property $path_end endpoint]
+  }
 }
 close $handle
 puts "Wrote $rank paths to $out"
 
-# Report the worst three in full
+# Report the worst setup slack of each port group
+set groups {
+  "leaf inputs" from {leaf_tvalid leaf_tdata[*] leaf_tlast}
+  "leaf_tready" to {leaf_tready}
+  "node_tready" from {node_tready}
+  "node outputs" to {node_tvalid node_tdata[*] node_tlast}
+  "scan_in" from {scan_in[*]}
+  "scan_out" to {scan_out[*]}
+  "ring inputs" from {ring_in_*}
+  "ring outputs" to {ring_out_*}
+}
+foreach {label side patterns} $groups {
+  set ports [get_ports $patterns]
+  set worst [find_timing_paths -path_delay max -$side $ports -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $worst] == 0} {
+    error "No timed path $side the $label"
+  }
+  set path_end [lindex $worst 0]
+  puts [format "Port group %-12s %4d ports, worst setup slack %7.1f ps, %s to %s" $label [llength $ports] \
+    [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \
+    [get_full_name [get_property $path_end endpoint]]]
+}
+
+# Report the worst setup slack into and out of the SRAMs
+# Their only view is typical, so these paths are estimates.
+set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+foreach {label side direction} {"SRAM reads" from output "SRAM inputs" to input} {
+  set pins [get_pins -of_objects $srams -filter "direction == $direction"]
+  set worst [find_timing_paths -path_delay max -$side $pins -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $worst] == 0} {
+    error "No timed path $side the $label"
+  }
+  set path_end [lindex $worst 0]
+  puts [format "SRAM group %-12s %4d pins, worst setup slack %7.1f ps, %s to %s" $label [llength $pins] \
+    [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \
+    [get_full_name [get_property $path_end endpoint]]]
+}
+
+# Report the worst three, and the worst three between registers, in full
 # A report runs a new search, which frees the path ends above, so it comes last.
-foreach endpoint [lrange $endpoints 0 2] {
+foreach endpoint [concat [lrange $endpoints 0 2] [lrange $internal_endpoints 0 2]] {
   report_checks -path_delay max -to $endpoint -fields {fanout cap slew} -digits 1
 }
