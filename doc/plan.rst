@@ -371,7 +371,9 @@ power-on included.
 The held word is left out of the core reset, and after a core reset ends the core keeps the acknowledge low and loads
 nothing for 48 core cycles. An acknowledge cut short by the reset may have reached the ring side's synchronizer, and
 the ring side can take up to three ring cycles, plus one of phase, to copy on it (40 ns). The hold-off of 48 x 889 ps
-= 42.7 ns covers that, so a new word is never loaded while an old acknowledge is still being used.
+= 42.7 ns covers that, so a new word is never loaded while an old acknowledge is still being used. The interface
+specification keeps that cover at every core period, as the fewest cycles that last 42.6 ns, so the 1.25 GHz grade
+needs 54 cycles (43.2 ns) in the same 6-bit counter. Release 1.2's RTL holds off 48 cycles, which is 38.4 ns at 800 ps.
 
 Clock gates
 -----------
@@ -1210,6 +1212,71 @@ worst in each mode. Shift mode reads the same hold and over 9 ns of setup.
 The two register outputs lose up to 30 ps of setup, because each now also runs to the NAND2 east of the status
 word, and their worst paths keep more than 83 ps. Every changed path gains hold. The block's worst setup and hold
 are on other paths and do not move (run 016).
+
+Release 2.0 speed grade
+=======================
+
+Release 2.0 is a faster grade of the same block for a GPU part that clocks its ray-tracing clusters at 1.25 GHz at
+the same supply. It keeps release 1.2's function with the state rule in the RTL, the window radius, the outline,
+pins, keep-out, corridor and supply pins, so that the GPU top swaps the views and moves nothing. The core clock is
+800 ps at SS, and every other target is the specification's, including every figure that is held in cycles: the pass
+bound, one leaf beat and one node record per cycle, and the testbench's bound on each build. The list-to-list latency
+may grow by one cycle, from L = 2R + 12 to the bound of 2R + 13.
+
+Levels and the core period
+--------------------------
+
+The speed grade is the level ``roach_ploc_1g25`` beside ``roach_ploc``, with the same top module, clocks, modes and
+port names. Each level gives its core period once, in its design description (``design.json`` at 889 ps,
+``designs/roach_ploc_1g25.json`` at 800 ps), and everything else reads it from there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - User
+     - How it takes the period
+   * - Synthesis
+     - The ABC target is the period less 390 ps (499 ps at 889 ps, 410 ps at 800 ps)
+   * - Constraints of both modes
+     - ``constraints/core_period.tcl`` reads the description named by ``LEVEL_DESIGN``, which the Makefile exports and
+       each sign-off configuration sets for its modes. It gives the ``func`` clock and the six ``set_max_delay``
+       bounds of the resets and crossings, which keep the functional period in ``shift`` too.
+   * - Leakage recovery
+     - The port registers' window is 5% of the ``func`` clock's period less the guard
+   * - Four-state reset simulation
+     - ``scripts/reset_sim -design FILE`` runs the core clock at the description's period
+   * - Testbench
+     - The sign-off command passes the first clock's period to every run
+
+You select a level with ``make LEVEL=roach_ploc_1g25``, which builds under ``build/roach_ploc_1g25``. Until release
+2.0 has RTL of its own, the level synthesizes release 1.2's patched RTL from ``make eco-sources``. Release 1.1 built
+from this scheme gives the same netlist and placed database as before, byte for byte (run 017), so the ``[frozen]``
+start of release 2.0 still rebuilds.
+
+Trial at 800 ps
+---------------
+
+Release 1.2's RTL synthesized for 800 ps and placed on release 1.1's floorplan misses by 111.9 ps after placement and
+by 84.0 ps after the clock trees (run 017). Every placed miss is a port path: ``node_tready`` into the drain's output
+register (-111.9 ps) and ``leaf_tvalid`` into the loader's write register and clock gate (-89.3 ps). After the clock
+trees six endpoints of the distance array miss as well, by up to 14.0 ps, and every other stage of the pass pipeline
+keeps at least 64 ps. Synthesis at 800 ps maps 31.3% of the cells to SLVT, above the specification's 28%.
+
+The RTL of release 2.0 therefore starts from these changes, each taken from the trial's paths:
+
+* The loader's clock gate opens on ``leaf_tready`` alone and the write register loads in every open cycle, so that
+  ``leaf_tvalid`` reaches only the write valid and the beat counters, as their last select.
+* Each drain register's next value is computed for both values of ``node_tready``, and the input selects between
+  them last, as the read decision already does.
+* The second product stage compresses the three carry-save products to two vectors, so the sum stage is one 34-bit
+  addition.
+* The cycle of latency goes into the distance array as a fifth stage, with the logic of the extents, products and
+  sum rebalanced over five stages. It is estimated at 90 to 130 ps on the array's worst stage, for about 450 to 590
+  flops, and costs each pass one cycle (115 cycles on the workload, whose bound keeps about 24 cycles).
+* The clock tree balances the datapath gate's branch, which clocks the distance stage's capture registers 55 to
+  59 ps before their launching registers.
+* The hold-off after a core reset grows to 54 cycles.
 
 Throughput
 ==========

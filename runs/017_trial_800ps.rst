@@ -5,7 +5,7 @@
 This run prepares release 2.0, the 1.25 GHz speed grade, with no RTL change. Release 1.2's patched RTL was
 synthesized for 800 ps and taken through the floorplan, scan replacement, spare cells, placement and the clock
 trees of release 1.1 at the level ``roach_ploc_1g25`` (``make cts LEVEL=roach_ploc_1g25 THREADS=4`` at commit
-55c7bdd), and the testbench was run at both periods. Timing was read at SS in ``func`` with 5% OCV and the 27 ps setup
+55c7bdd, ``make paths paths-cts`` at commit 404ccbf), and the testbench was run at both periods. Timing was read at SS in ``func`` with 5% OCV and the 27 ps setup
 uncertainty, on placement parasitics, with ideal clocks after placement and propagated clocks after the clock tree
 (``make paths paths-cts``). The 889 ps figures are run 013's placed and clock tree databases, which run 016 rebuilt
 bit for bit from commit 40bfec7, read by the same script.
@@ -83,6 +83,9 @@ Synthesis and placement at 800 ps
    * - Hold buffers after the clock trees
      - 1,700
      - 1,787
+   * - Standard-cell area after the clock trees (um2)
+     - 7,679
+     - 7,712
 
 The ABC target is the period less 390 ps, so 410 ps at 800 ps. It mapped 7,000 more cells to SLVT, 31.3% against the
 specification's 28%, which the leakage recovery would have to bring down on the paths that need them most.

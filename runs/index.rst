@@ -164,3 +164,12 @@ SIGNOFF_ARGS=--record``, and the sign-off command's ``record`` check compares la
      - 0
      - 0
      - 7,741
+   * - `017 <017_trial_800ps.rst>`_
+     - 55c7bdd, 404ccbf
+     - release 2.0 trial: release 1.2's RTL synthesized for 800 ps, placed and clock trees built on release 1.1's floorplan; global route repair stopped; bench at 889 and 800 ps
+     - -84.0 (800 ps, after the clock trees)
+     - -7,563
+     - +9.3 (FF)
+     - 0
+     - n/a
+     - 7,712
