@@ -1,9 +1,9 @@
 diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
 --- a/tb/roach_ploc_tb.sv
 +++ b/tb/roach_ploc_tb.sv
-@@ -19,6 +19,22 @@
-   localparam int BACK_TO_BACK_BUILDS = 300;
-   localparam int FAILURE_LIMIT = 20;
+@@ -31,6 +31,22 @@
+   localparam int RING_RESET_BUILD_WAIT = 600;
+   localparam int RING_RESET_SHIFT_WAIT = 200;
  
 +  // Idle rule on captures
 +  localparam real RING_PERIOD_NS = 10.0;
@@ -24,7 +24,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
    typedef struct packed {
      logic [31:0] leaves;
      logic [31:0] passes;
-@@ -206,6 +222,24 @@
+@@ -226,6 +242,24 @@
    int     last_build_leaves = 0;
    int     last_build_passes = 0;
  
@@ -49,7 +49,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
    // Throughput sums
    longint measured_cycles = 0;
    longint measured_pass_clusters = 0;
-@@ -387,6 +421,10 @@
+@@ -407,6 +441,10 @@
      build = build_list[send_build[send]];
      leaves_accepted++;
      send_leaves[send]++;
@@ -60,7 +60,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
      if (beat.first) begin
        send_first_leaf_cycle[send] = core_cycle;
        if (start_state == START_CLEARED) begin
-@@ -448,6 +486,7 @@
+@@ -468,6 +506,7 @@
                                 build_label(send), expected.index, core_cycle - last_node_cycle));
      end
      send_records[send]++;
@@ -68,7 +68,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
      node_beats++;
      node_progress_cycle = core_cycle;
      last_node_cycle = core_cycle;
-@@ -499,7 +538,7 @@
+@@ -519,7 +558,7 @@
      head = node_expected[0];
      if (head.index == 0) begin
        node_progress_cycle = core_cycle;
@@ -77,7 +77,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
          start = send_tlast_cycle[head.send] > last_root_cycle ? send_tlast_cycle[head.send] : last_root_cycle;
          if (core_cycle - start > 2 * build_bound(build_list[send_build[head.send]]) + 1000) begin
            stop_run($sformatf("%s: no node beat after %0d cycles", build_label(head.send), core_cycle - start));
-@@ -517,6 +556,38 @@
+@@ -537,6 +576,38 @@
      end
    end
  
@@ -116,7 +116,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
    // Load one case file
    task automatic load_cases(input string name, output int first, output int last);
      string path;
-@@ -682,6 +753,7 @@
+@@ -702,6 +773,7 @@
                                 front_capture_value, back_capture_value));
      end
      status = received[BACK_BITS +: STATUS_BITS];
@@ -124,7 +124,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
  
      // Update
      ring_step(1'b0, 1'b0, 1'b1, 1'b0);
-@@ -710,10 +782,80 @@
+@@ -730,10 +802,80 @@
      end
    endtask
  
@@ -205,7 +205,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
      $display("[%0d] %s: status start %0d state %0d short %0d long %0d core reset %0d leaves %0d passes %0d builds %0d",
               core_cycle, label, status[0], status[3:2], status[4], status[5], status[6], status[16:7], status[25:17],
               status[41:26]);
-@@ -723,7 +865,11 @@
+@@ -743,7 +885,11 @@
      if (start_state != START_CHANGING && status[0] !== (start_state == START_SET)) begin
        report_failure($sformatf("%s: start reads %b, expected %b", label, status[0], start_state == START_SET));
      end
@@ -218,7 +218,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
        report_failure($sformatf("%s: state reads %0d, expected %0d", label, status[3:2], state));
      end
      if (status[4] !== expected_short || status[5] !== expected_long) begin
-@@ -733,11 +879,12 @@
+@@ -753,11 +899,12 @@
      if (check_core_reset && status[6] !== expected_core_reset) begin
        report_failure($sformatf("%s: core reset flag reads %b, expected %b", label, status[6], expected_core_reset));
      end
@@ -233,7 +233,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
        report_failure($sformatf("%s: build count reads %0d, expected %0d", label, status[41:26], count));
      end
    endfunction
-@@ -807,6 +954,8 @@
+@@ -827,6 +974,8 @@
      end
      last_root_cycle = 0;
      delivered_builds = 0;
@@ -242,7 +242,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
      last_build_known = 1'b0;
      expected_core_reset = 1'b1;
      core_wait(1);
-@@ -887,6 +1036,8 @@
+@@ -907,6 +1056,8 @@
      end
      $display("[%0d] first capture after ring reset read ring register %h", core_cycle,
               received[BACK_BITS +: STATUS_BITS]);
@@ -251,7 +251,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
    endtask
  
    // Send a file's builds back to back and check the status after
-@@ -978,6 +1129,7 @@
+@@ -998,6 +1149,7 @@
        ring_step(1'b0, 1'b0, 1'b0, 1'b0);
        ring_shift_only(sent, received, count);
        status = received[BACK_BITS +: STATUS_BITS];
@@ -259,7 +259,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
        if (count != CHAIN_BITS || status[6:4] !== 3'b001) begin
          report_failure($sformatf("event trial %0d: errors read %b before the clear, expected 001", trial,
                                   status[6:4]));
-@@ -992,6 +1144,7 @@
+@@ -1012,6 +1164,7 @@
        ring_step(1'b0, 1'b1, 1'b0, 1'b0);
        ring_shift_only(sent, received, count);
        status = received[BACK_BITS +: STATUS_BITS];
@@ -267,7 +267,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
        if (count != CHAIN_BITS || status[6:5] !== 2'b00 || status[3:2] !== 2'(CORE_IDLE)) begin
          report_failure($sformatf("event trial %0d: state %0d and errors %b after the clear", trial, status[3:2],
                                   status[6:4]));
-@@ -1279,6 +1432,109 @@
+@@ -1301,6 +1454,109 @@
      leaf_ready_must_be_low = 1'b0;
    endtask
  
@@ -377,7 +377,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
    // Send the workload back to back and print the throughput figures
    task automatic run_workload(input int first, input int last);
      longint excess;
-@@ -1342,7 +1598,7 @@
+@@ -1404,7 +1660,7 @@
  
      // Load the cases for the run
      case (test_name)
@@ -386,7 +386,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
        "sizes": load_cases("sizes", first, last);
        "identical": load_cases("identical", first, last);
        "errors": load_cases("errors", first, last);
-@@ -1365,6 +1621,9 @@
+@@ -1427,6 +1683,9 @@
      foreach (build_list[index]) begin
        cycles_estimate += build_bound(build_list[index]) + build_list[index].leaves + build_list[index].records;
      end
@@ -396,7 +396,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
      watchdog_ns = 400000.0 + 4.0 * real'(cycles_estimate) * core_period_ns;
  
      power_on();
-@@ -1382,6 +1641,7 @@
+@@ -1444,6 +1703,7 @@
        "core_reset": run_core_reset(first, second_first, second_last);
        "ring_reset": run_ring_reset(first, first + 1, second_first, third_first);
        "back_to_back": run_back_to_back(first, last);

@@ -19,6 +19,18 @@ module roach_ploc_tb;
   localparam int BACK_TO_BACK_BUILDS = 300;
   localparam int FAILURE_LIMIT = 20;
 
+  // Ring clock and status handshake
+  localparam int RING_PERIOD_PS = 10000;
+  localparam int HANDSHAKE_PS = 6 * RING_PERIOD_PS;
+
+  // Core waits that stand for ring-side times
+  // Each was set in cycles of 889 ps and is scaled to the run's period, so that it keeps its time.
+  localparam int COUNT_PERIOD_PS = 889;
+  localparam int HANDSHAKE_TRIAL_SPACING = 1700;
+  localparam int CLEAR_RACE_MARGIN = 250;
+  localparam int RING_RESET_BUILD_WAIT = 600;
+  localparam int RING_RESET_SHIFT_WAIT = 200;
+
   typedef struct packed {
     logic [31:0] leaves;
     logic [31:0] passes;
@@ -57,7 +69,8 @@ module roach_ploc_tb;
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
   logic block_reset = 1'b1;
-  real core_period_ns = 0.889;
+  real core_period_ns = 0.0;
+  int  core_period_ps = 0;
   real core_high_ns;
   real core_low_ns;
   real core_settle_ns;
@@ -162,6 +175,13 @@ module roach_ploc_tb;
   int seed = 1;
   int failures = 0;
   real watchdog_ns = 0.0;
+
+  // Counts derived from the core period
+  int handshake_reset_trials = 0;
+  int handshake_trial_spacing = 0;
+  int clear_race_margin = 0;
+  int ring_reset_build_wait = 0;
+  int ring_reset_shift_wait = 0;
 
   // Case words and builds
   logic [WORD_WIDTH-1:0] file_words [FILE_DEPTH];
@@ -945,7 +965,7 @@ module roach_ploc_tb;
                                status[4], status[5]));
     end
     core_wait(1);
-    if (!send_tlast_seen[send] || send_tlast_cycle[send] + 250 > core_cycle) begin
+    if (!send_tlast_seen[send] || send_tlast_cycle[send] + clear_race_margin > core_cycle) begin
       stop_run("the long build did not end well before the update");
       return;
     end
@@ -1113,8 +1133,8 @@ module roach_ploc_tb;
   endtask
 
   // Reset the core at points spread over the status handshake and read the whole word after each
-  // Each trial moves the reset 2 core cycles further from the previous release, about 60 ns over 34 trials,
-  // which covers the handshake that restarts after every core reset.
+  // Each trial moves the reset 2 core cycles further from the previous release, over enough trials to cover the
+  // 60 ns handshake that restarts after every core reset.
   task automatic run_handshake_reset(input int first_small, input int last_small);
     longint release_cycle;
     longint target;
@@ -1130,11 +1150,13 @@ module roach_ploc_tb;
       return;
     end
 
+    $display("DERIVED handshake_reset_trials %0d", handshake_reset_trials);
+    $display("DERIVED handshake_reset_spacing_cycles %0d", handshake_trial_spacing);
     send = queue_build(pair);
     wait_send_done(send);
     release_cycle = core_cycle;
-    for (int trial = 0; trial < 34; trial++) begin
-      target = release_cycle + 1700 + 2 * trial;
+    for (int trial = 0; trial < handshake_reset_trials; trial++) begin
+      target = release_cycle + handshake_trial_spacing + 2 * trial;
       if (core_cycle > target) begin
         stop_run($sformatf("handshake trial %0d started late", trial));
       end
@@ -1175,7 +1197,7 @@ module roach_ploc_tb;
     wait_send_done(large_send);
     core_wait(4);
     leaf_ready_must_be_low = 1'b1;
-    core_wait(600);
+    core_wait(ring_reset_build_wait);
     ring_access(1'b0, 1'b0, status);
     check_status("status after ring reset mid-build", status, CORE_IDLE, 1'b1);
     leaf_ready_must_be_low = 1'b0;
@@ -1199,7 +1221,7 @@ module roach_ploc_tb;
     wait_send_done(large_send);
     core_wait(4);
     leaf_ready_must_be_low = 1'b1;
-    core_wait(200);
+    core_wait(ring_reset_shift_wait);
     ring_access(1'b0, 1'b0, status);
     check_status("status after ring reset mid-shift", status, CORE_IDLE, 1'b1);
     leaf_ready_must_be_low = 1'b0;
@@ -1296,6 +1318,34 @@ module roach_ploc_tb;
     $display("FIGURE window_radius %0d", WINDOW_RADIUS);
   endtask
 
+  // Convert a count set at 889 ps to the fewest cycles of the run's period that last as long
+  function automatic int scaled_cycles(int cycles);
+    longint time_ps = longint'(cycles) * COUNT_PERIOD_PS;
+    int scaled = int'((time_ps + core_period_ps - 1) / core_period_ps);
+    if (longint'(scaled) * core_period_ps < time_ps || longint'(scaled - 1) * core_period_ps >= time_ps) begin
+      stop_run($sformatf("scaling rule: %0d cycles of %0d ps are not the fewest that last %0d cycles of %0d ps",
+                         scaled, core_period_ps, cycles, COUNT_PERIOD_PS));
+    end
+    return scaled;
+  endfunction
+
+  // Derive the counts that follow the core period and check their arithmetic
+  // A count that breaks its rule stops the run here, before it can make a run pass that covers less than
+  // intended or fail late.
+  function automatic void derive_counts();
+    handshake_reset_trials = (HANDSHAKE_PS + 2 * core_period_ps - 1) / (2 * core_period_ps);
+    handshake_trial_spacing = scaled_cycles(HANDSHAKE_TRIAL_SPACING);
+    clear_race_margin = scaled_cycles(CLEAR_RACE_MARGIN);
+    ring_reset_build_wait = scaled_cycles(RING_RESET_BUILD_WAIT);
+    ring_reset_shift_wait = scaled_cycles(RING_RESET_SHIFT_WAIT);
+    $display("DERIVED core_period_ps %0d", core_period_ps);
+
+    if (longint'(handshake_reset_trials) * 2 * core_period_ps < HANDSHAKE_PS) begin
+      stop_run($sformatf("handshake reset rule: %0d trials of 2 cycles cover %0d ps, less than the %0d ps handshake",
+                         handshake_reset_trials, handshake_reset_trials * 2 * core_period_ps, HANDSHAKE_PS));
+    end
+  endfunction
+
   // Stop a run that hangs
   initial begin
     #(1.0);
@@ -1318,11 +1368,23 @@ module roach_ploc_tb;
     // Read the run settings
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", core_period_ns));
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      stop_run("no +period_ns given, and every count that stands for a ring-side time needs it");
+    end
     void'($urandom(seed));
-    core_high_ns = real'(int'(core_period_ns * 1000.0) / 2) / 1000.0;
-    core_low_ns = core_period_ns - core_high_ns;
+
+    // Round the period to whole picoseconds once, and derive every count from that
+    core_period_ps = int'(core_period_ns * 1000.0);
+    if (core_period_ps < 1) begin
+      stop_run($sformatf("+period_ns=%f is under 1 ps", core_period_ns));
+    end
+    core_period_ns = real'(core_period_ps) / 1000.0;
+    core_high_ns = real'(core_period_ps / 2) / 1000.0;
+    core_low_ns = real'(core_period_ps - core_period_ps / 2) / 1000.0;
     core_settle_ns = core_period_ns / 4.0;
+    if (core_period_ps >= 1) begin
+      derive_counts();
+    end
     $display("Roach-PLOC bench: test %s, seed %0d, core period %0.3f ns, radius %0d", test_name, seed,
              core_period_ns, WINDOW_RADIUS);
 
