@@ -1,17 +1,18 @@
 diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
 --- a/tb/roach_ploc_tb.sv
 +++ b/tb/roach_ploc_tb.sv
-@@ -31,6 +31,26 @@
+@@ -31,6 +31,27 @@
    localparam int RING_RESET_BUILD_WAIT = 600;
    localparam int RING_RESET_SHIFT_WAIT = 200;
  
 +  // Idle rule on captures
-+  // The core's hold-off after a core reset is the fewest whole cycles that last RESET_HOLDOFF_PS.
++  // The core's hold-off after a core reset is the fewest whole cycles that last RESET_HOLDOFF_PS. The history
++  // covers a ring access after the capture, the capture's window and a core reset with its hold-off inside it.
 +  localparam real RING_PERIOD_NS = 10.0;
 +  localparam int CROSSING_RING_CYCLES = 12;
 +  localparam int RING_RESET_END_CYCLES = 4;
 +  localparam int RESET_HOLDOFF_PS = 42600;
-+  localparam int HISTORY_DEPTH = 1024;
++  localparam int HISTORY_PS = 2000000;
 +
 +  // Status sweep slot, in core cycles at 889 ps from the slot start
 +  localparam int SWEEP_LEAF_GAP = 160;
@@ -28,7 +29,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
    typedef struct packed {
      logic [31:0] leaves;
      logic [31:0] passes;
-@@ -182,6 +202,17 @@
+@@ -182,6 +203,17 @@
    int clear_race_margin = 0;
    int ring_reset_build_wait = 0;
    int ring_reset_shift_wait = 0;
@@ -46,7 +47,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
  
    // Case words and builds
    logic [WORD_WIDTH-1:0] file_words [FILE_DEPTH];
-@@ -226,6 +257,24 @@
+@@ -226,6 +258,25 @@
    int     last_build_leaves = 0;
    int     last_build_passes = 0;
  
@@ -54,11 +55,12 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
 +  longint pending_records = 0;
 +  bit     build_open = 1'b0;
 +  int     holdoff_left = 0;
-+  real    history_ns [HISTORY_DEPTH];
-+  longint history_roots [HISTORY_DEPTH];
-+  longint history_pending [HISTORY_DEPTH];
-+  bit     history_open [HISTORY_DEPTH];
-+  bit     history_loads [HISTORY_DEPTH];
++  int     history_depth = 0;
++  real    history_ns [];
++  longint history_roots [];
++  longint history_pending [];
++  bit     history_open [];
++  bit     history_loads [];
 +  int     history_next = 0;
 +  int     history_size = 0;
 +
@@ -71,7 +73,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
    // Throughput sums
    longint measured_cycles = 0;
    longint measured_pass_clusters = 0;
-@@ -407,6 +456,10 @@
+@@ -407,6 +458,10 @@
      build = build_list[send_build[send]];
      leaves_accepted++;
      send_leaves[send]++;
@@ -82,7 +84,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
      if (beat.first) begin
        send_first_leaf_cycle[send] = core_cycle;
        if (start_state == START_CLEARED) begin
-@@ -468,6 +521,7 @@
+@@ -468,6 +523,7 @@
                                 build_label(send), expected.index, core_cycle - last_node_cycle));
      end
      send_records[send]++;
@@ -90,7 +92,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
      node_beats++;
      node_progress_cycle = core_cycle;
      last_node_cycle = core_cycle;
-@@ -519,7 +573,7 @@
+@@ -519,7 +575,7 @@
      head = node_expected[0];
      if (head.index == 0) begin
        node_progress_cycle = core_cycle;
@@ -99,7 +101,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
          start = send_tlast_cycle[head.send] > last_root_cycle ? send_tlast_cycle[head.send] : last_root_cycle;
          if (core_cycle - start > 2 * build_bound(build_list[send_build[head.send]]) + 1000) begin
            stop_run($sformatf("%s: no node beat after %0d cycles", build_label(head.send), core_cycle - start));
-@@ -537,6 +591,38 @@
+@@ -537,6 +593,38 @@
      end
    end
  
@@ -116,8 +118,8 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
 +    history_pending[history_next] = pending_records;
 +    history_open[history_next] = build_open;
 +    history_loads[history_next] = holdoff_left == 0;
-+    history_next = (history_next + 1) % HISTORY_DEPTH;
-+    if (history_size < HISTORY_DEPTH) begin
++    history_next = (history_next + 1) % history_depth;
++    if (history_size < history_depth) begin
 +      history_size++;
 +    end
 +  end
@@ -138,7 +140,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
    // Load one case file
    task automatic load_cases(input string name, output int first, output int last);
      string path;
-@@ -702,6 +788,7 @@
+@@ -702,6 +790,7 @@
                                 front_capture_value, back_capture_value));
      end
      status = received[BACK_BITS +: STATUS_BITS];
@@ -146,7 +148,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
  
      // Update
      ring_step(1'b0, 1'b0, 1'b1, 1'b0);
-@@ -730,10 +817,85 @@
+@@ -730,10 +819,85 @@
      end
    endtask
  
@@ -185,7 +187,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
 +      return;
 +    end
 +    for (int age = 0; age < history_size; age++) begin
-+      entry = (entry + HISTORY_DEPTH - 1) % HISTORY_DEPTH;
++      entry = (entry + history_depth - 1) % history_depth;
 +      if (history_ns[entry] > last_ns) begin
 +        continue;
 +      end
@@ -209,9 +211,9 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
 +        busy_records = history_pending[entry];
 +      end
 +    end
-+    if (!window_read && history_size == HISTORY_DEPTH) begin
++    if (!window_read && history_size == history_depth) begin
 +      report_failure($sformatf("%s: history rule: the cycles in which the word could be loaded reach past the %0d %s",
-+                               label, HISTORY_DEPTH, "cycles of history"));
++                               label, history_depth, "cycles of history"));
 +    end else if (quiet_seen) begin
 +      report_failure($sformatf("%s reads idle with builds %0d, expected %0d", label, builds, 16'(quiet_roots)));
 +    end else if (busy_records > 0) begin
@@ -232,7 +234,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
      $display("[%0d] %s: status start %0d state %0d short %0d long %0d core reset %0d leaves %0d passes %0d builds %0d",
               core_cycle, label, status[0], status[3:2], status[4], status[5], status[6], status[16:7], status[25:17],
               status[41:26]);
-@@ -743,7 +905,11 @@
+@@ -743,7 +907,11 @@
      if (start_state != START_CHANGING && status[0] !== (start_state == START_SET)) begin
        report_failure($sformatf("%s: start reads %b, expected %b", label, status[0], start_state == START_SET));
      end
@@ -245,7 +247,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
        report_failure($sformatf("%s: state reads %0d, expected %0d", label, status[3:2], state));
      end
      if (status[4] !== expected_short || status[5] !== expected_long) begin
-@@ -753,11 +919,12 @@
+@@ -753,11 +921,12 @@
      if (check_core_reset && status[6] !== expected_core_reset) begin
        report_failure($sformatf("%s: core reset flag reads %b, expected %b", label, status[6], expected_core_reset));
      end
@@ -260,7 +262,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
        report_failure($sformatf("%s: build count reads %0d, expected %0d", label, status[41:26], count));
      end
    endfunction
-@@ -810,7 +977,7 @@
+@@ -810,7 +979,7 @@
      $display("[%0d] power-on done, start set", core_cycle);
    endtask
  
@@ -269,7 +271,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
    task automatic core_reset_pulse(input int hold_cycles, input int next_build, output int next_send,
                                    output longint release_cycle);
      $display("[%0d] core reset asserted", core_cycle);
-@@ -827,10 +994,15 @@
+@@ -827,10 +996,15 @@
      end
      last_root_cycle = 0;
      delivered_builds = 0;
@@ -286,7 +288,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
      core_wait(hold_cycles);
      core_rst_n = 1'b1;
      release_cycle = core_cycle;
-@@ -907,6 +1079,8 @@
+@@ -907,6 +1081,8 @@
      end
      $display("[%0d] first capture after ring reset read ring register %h", core_cycle,
               received[BACK_BITS +: STATUS_BITS]);
@@ -295,7 +297,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
    endtask
  
    // Send a file's builds back to back and check the status after
-@@ -998,6 +1172,7 @@
+@@ -998,6 +1174,7 @@
        ring_step(1'b0, 1'b0, 1'b0, 1'b0);
        ring_shift_only(sent, received, count);
        status = received[BACK_BITS +: STATUS_BITS];
@@ -303,7 +305,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
        if (count != CHAIN_BITS || status[6:4] !== 3'b001) begin
          report_failure($sformatf("event trial %0d: errors read %b before the clear, expected 001", trial,
                                   status[6:4]));
-@@ -1012,6 +1187,7 @@
+@@ -1012,6 +1189,7 @@
        ring_step(1'b0, 1'b1, 1'b0, 1'b0);
        ring_shift_only(sent, received, count);
        status = received[BACK_BITS +: STATUS_BITS];
@@ -311,7 +313,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
        if (count != CHAIN_BITS || status[6:5] !== 2'b00 || status[3:2] !== 2'(CORE_IDLE)) begin
          report_failure($sformatf("event trial %0d: state %0d and errors %b after the clear", trial, status[3:2],
                                   status[6:4]));
-@@ -1301,6 +1477,162 @@
+@@ -1301,6 +1479,162 @@
      leaf_ready_must_be_low = 1'b0;
    endtask
  
@@ -474,7 +476,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
    // Send the workload back to back and print the throughput figures
    task automatic run_workload(input int first, input int last);
      longint excess;
-@@ -1344,6 +1676,54 @@
+@@ -1344,6 +1678,60 @@
        stop_run($sformatf("handshake reset rule: %0d trials of 2 cycles cover %0d ps, less than the %0d ps handshake",
                           handshake_reset_trials, handshake_reset_trials * 2 * core_period_ps, HANDSHAKE_PS));
      end
@@ -487,6 +489,12 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
 +                         reset_holdoff_cycles, core_period_ps, RESET_HOLDOFF_PS));
 +    end
 +    $display("DERIVED reset_holdoff_cycles %0d", reset_holdoff_cycles);
++    history_depth = (HISTORY_PS + core_period_ps - 1) / core_period_ps;
++    history_ns = new[history_depth];
++    history_roots = new[history_depth];
++    history_pending = new[history_depth];
++    history_open = new[history_depth];
++    history_loads = new[history_depth];
 +    holdoff_trials = (RING_PERIOD_PS + core_period_ps - 1) / core_period_ps;
 +    holdoff_capture_cycles = (HOLDOFF_CAPTURE_PS + core_period_ps - 1) / core_period_ps;
 +
@@ -529,7 +537,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
    endfunction
  
    // Stop a run that hangs
-@@ -1404,7 +1784,7 @@
+@@ -1404,7 +1792,7 @@
  
      // Load the cases for the run
      case (test_name)
@@ -538,7 +546,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
        "sizes": load_cases("sizes", first, last);
        "identical": load_cases("identical", first, last);
        "errors": load_cases("errors", first, last);
-@@ -1413,6 +1793,10 @@
+@@ -1413,6 +1801,10 @@
        "core_reset": begin
          load_cases("sizes", first, last);
          load_cases("small", second_first, second_last);
@@ -549,7 +557,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
        end
        "ring_reset": begin
          load_cases("sizes", first, last);
-@@ -1427,6 +1811,9 @@
+@@ -1427,6 +1819,9 @@
      foreach (build_list[index]) begin
        cycles_estimate += build_bound(build_list[index]) + build_list[index].leaves + build_list[index].records;
      end
@@ -559,7 +567,7 @@ diff -ruN a/tb/roach_ploc_tb.sv b/tb/roach_ploc_tb.sv
      watchdog_ns = 400000.0 + 4.0 * real'(cycles_estimate) * core_period_ns;
  
      power_on();
-@@ -1441,9 +1828,13 @@
+@@ -1441,9 +1836,13 @@
        end
        "errors": run_errors(first, last);
        "start_clear": run_start_clear(first, last);
