@@ -32,7 +32,8 @@ note() {
 for tool in verilator python3 patch timeout awk xargs; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
-for file in eco/design.json eco/rtl.patch eco/tb.patch scripts/eco_sources.sh scripts/icg_model.v; do
+for file in eco/design.json eco/rtl.patch eco/tb.patch eco/mutants/drop_build_finished.patch \
+            eco/mutants/drop_root_delivered.patch scripts/eco_sources.sh scripts/icg_model.v; do
   [ -s "$root/$file" ] || fail "$file is missing or empty"
 done
 
@@ -85,6 +86,14 @@ echo "Making release 1.1's RTL under the release 1.2 testbench"
 rm -rf "$out/release_1_1"
 mkdir -p "$out/release_1_1"
 cp -R "$root/rtl" "$out/release_1_2/tb" "$out/release_1_1/"
+for mutant in drop_build_finished drop_root_delivered; do
+  echo "Making mutant $mutant"
+  rm -rf "${out:?}/$mutant"
+  mkdir -p "$out/$mutant"
+  cp -R "$out/release_1_2/rtl" "$out/release_1_2/tb" "$out/$mutant/"
+  patch -p1 -d "$out/$mutant" --forward --batch --fuzz=0 --no-backup-if-mismatch --silent \
+    < "$root/eco/mutants/$mutant.patch" || fail "eco/mutants/$mutant.patch does not apply"
+done
 
 # Apply each file of tests/bench_faults to its own copy
 faults=()
@@ -107,7 +116,7 @@ for name in "${!fault_rules[@]}"; do
   [ -d "$out/$name" ] || fail "tests/bench_faults/$name.patch is missing"
 done
 [ -d "$out/holdoff_54_cycles" ] || fail "tests/bench_faults/holdoff_54_cycles.patch is missing"
-variants=(release_1_2 release_1_1 holdoff_54_cycles "${faults[@]}")
+variants=(release_1_2 release_1_1 drop_build_finished drop_root_delivered holdoff_54_cycles "${faults[@]}")
 
 # Build every variant once, at most four at a time
 # The C++ is compiled without optimization, which builds in a third of the time, because the compile takes far
@@ -160,6 +169,11 @@ for plusargs in "${runs[@]}"; do
   done
 done
 echo "release_1_1 0.889 +test=core_reset" >> "$run_list"
+for variant in release_1_1 drop_build_finished drop_root_delivered; do
+  for period in 0.889 0.800; do
+    echo "$variant $period +test=status_sweep" >> "$run_list"
+  done
+done
 echo "Running $(wc -l < "$run_list") runs"
 runs_started=$(date +%s)
 xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' _ < "$run_list"
@@ -249,6 +263,34 @@ else
   record release_1_1 0.889 +test=core_reset "FAIL (unexpected)"
   problems=$((problems + 1))
 fi
+
+# The status sweep must meet each window at both periods, failing release 1.1 and each mutant in its own
+for period in 0.889 0.800; do
+  echo "Status sweep on release 1.1 and the mutants at $period ns"
+  for variant in release_1_1 drop_build_finished drop_root_delivered; do
+    case $variant in
+      release_1_1) windows=("window after last pass" "window after root beat") ;;
+      drop_build_finished) windows=("window after last pass") ;;
+      *) windows=("window after root beat") ;;
+    esac
+    log=$(log_of "$variant" "$period" +test=status_sweep)
+    seen=yes
+    for window in "window after last pass" "window after root beat"; do
+      if printf '%s\n' "${windows[@]}" | grep -qx "$window"; then
+        grep -q "^BENCH FAIL: $window: sweep build" "$log" || seen=no
+      elif grep -q "^BENCH FAIL: $window" "$log"; then
+        seen=no
+      fi
+    done
+    grep -q "^BENCH FAIL: .*history rule" "$log" && seen=no
+    if [ "$(verdict "$log")" = FAIL ] && [ "$seen" = yes ] && [ "$(cat "$log.rc")" = 0 ]; then
+      record "$variant" "$period" +test=status_sweep "FAIL (expected, $(IFS=,; echo "${windows[*]}"))"
+    else
+      record "$variant" "$period" +test=status_sweep "FAIL (unexpected: needs $(IFS=,; echo "${windows[*]}") alone)"
+      problems=$((problems + 1))
+    fi
+  done
+done
 
 # Release 1.2's RTL with a 54-cycle hold-off at 800 ps, which must pass every run
 echo "Release 1.2 with a 54-cycle hold-off at 0.800 ns"
