@@ -54,6 +54,7 @@ for entry in bench["plusargs"]:
     print(entry)
 EOF
 ) || fail "cannot read eco/design.json"
+[ "${#design[@]}" -ge 4 ] || fail "cannot read eco/design.json"
 export sources=${design[0]}
 export bench_top=${design[1]}
 export timescale=${design[2]}
