@@ -82,7 +82,8 @@ declare -A fault_rules=(
 
 # Make the variants
 echo "Making the release 1.2 sources"
-bash "$root/scripts/eco_sources.sh" "$out/release_1_2" > "$out/sources.log" 2>&1 || fail "release 1.2 sources, see $out/sources.log"
+bash "$root/scripts/eco_sources.sh" "$out/release_1_2" > "$out/sources.log" 2>&1 \
+  || fail "release 1.2 sources, see $out/sources.log"
 echo "Making release 1.1's RTL under the release 1.2 testbench"
 rm -rf "$out/release_1_1"
 mkdir -p "$out/release_1_1"
@@ -108,15 +109,15 @@ for patch_file in "$root"/tests/bench_faults/*.patch; do
   patch -p1 -d "$out/$name" --forward --batch --fuzz=0 --no-backup-if-mismatch --silent < "$patch_file" \
     || fail "tests/bench_faults/$name.patch does not apply"
   if [ "$name" != holdoff_54_cycles ]; then
-    head -n 1 "$patch_file" | grep -q "^Deliberate test bug" || fail "$name.patch does not open as a deliberate test bug"
+    head -n 1 "$patch_file" | grep -q "^Deliberate test bug" \
+      || fail "$name.patch does not open as a deliberate test bug"
     [ -n "${fault_rules[$name]:-}" ] || fail "no rule is expected of tests/bench_faults/$name.patch"
     faults+=("$name")
   fi
 done
-for name in "${!fault_rules[@]}"; do
-  [ -d "$out/$name" ] || fail "tests/bench_faults/$name.patch is missing"
+for name in "${!fault_rules[@]}" holdoff_54_cycles; do
+  [ -s "$root/tests/bench_faults/$name.patch" ] || fail "tests/bench_faults/$name.patch is missing"
 done
-[ -d "$out/holdoff_54_cycles" ] || fail "tests/bench_faults/holdoff_54_cycles.patch is missing"
 variants=(release_1_2 release_1_1 drop_build_finished drop_root_delivered holdoff_54_cycles "${faults[@]}")
 
 # Build every variant once, at most four at a time
@@ -225,7 +226,8 @@ check_figure() {
 }
 
 # Release 1.2 at both periods
-hold_off_line="^BENCH FAIL: hold-off trial [0-9]+: the capture shows the core reset without the short build raised as the 54-cycle hold-off ended"
+hold_off_line="^BENCH FAIL: hold-off trial [0-9]+: the capture shows the core reset without the short build raised"
+hold_off_line+=" as the 54-cycle hold-off ended"
 for period in 0.889 0.800; do
   echo "Release 1.2 at $period ns"
   for plusargs in "${runs[@]}"; do
