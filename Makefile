@@ -399,6 +399,12 @@ signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/$(DESIGN)_ff.lib
 	echo "Release 1.1 sign-off:"; tail -n 16 $(LOGS)/signoff_release.log; \
 	[ "$$(cat $(LOGS)/signoff_release.status)" = 0 ] && [ $$eco_build -eq 0 ] && [ $$eco_status -eq 0 ]
 
+# Run the release 1.2 testbench at 889 ps and 800 ps, with its expected figures, the hold-off trials and the faults
+# of its own arithmetic
+.PHONY: bench-periods
+bench-periods:
+	bash scripts/bench_periods.sh $(BUILD)/bench_periods
+
 # Report the worst setup paths of the placed and clock tree databases at SS, by unit and cause
 .PHONY: paths paths-cts
 paths: $(BUILD)/place.odb

@@ -5,8 +5,9 @@ Design review
 Each row is a fault in the plan, with the concrete case that shows it. Rows 1 to 12 come from the review of the plan
 against the requirements before design work began, and rows 13 to 16 from a second reading of it. Rows 17 and 18 are
 faults in the plan that showed while the RTL was written and first synthesized, and row 19 one that showed when the
-outline joined the limits. Rows 20 to 26 come from reading release 1.0 as the GPU top's integrator would, and rows
-27 to 30 from reading the plan of the release 1.2 ECO against the interface specification and the RTL. The design
+outline joined the limits. Rows 20 to 26 come from reading release 1.0 as the GPU top's integrator would, rows
+27 to 30 from reading the plan of the release 1.2 ECO against the interface specification and the RTL, and rows 31
+to 33 from reading the plan of the 1.25 GHz grade against the released RTL, testbench, constraints and flow. The design
 plan and the interface specification carry every fix, and the last two columns name the run or check that covers it
 and what has been run.
 
@@ -331,3 +332,41 @@ and goal rows below.
        (``make eco-paths``)
      - Run 016: the nine nets had and have wire on M1 to M4 and V1 to V3 only; V4 to M9 are held and unchanged,
        and the worst rerouted path keeps +83.7 ps of setup at SS.
+   * - 31
+     - At 800 ps a status handshake is exactly 75 core cycles, so the status sweep finds no slot that steps less
+       than a cycle per build, and the run stops with ``status sweep build 1 started 2454 cycles late``. Locked as
+       it stood, the testbench could never pass at the new level.
+     - high
+     - The testbench derives the slot in whole picoseconds, taking one cycle above a whole-number span, which steps
+       one cycle per build and keeps the 3,983-cycle slot at 889 ps. It checks that the step is over 0 and at most
+       one cycle before the first edge (plan, section Verification).
+     - ``scripts/bench_periods.sh``: the release 1.2 bench at 889 ps and 800 ps with the printed slot and builds
+       compared, and a copy with the old slot rule, which must stop at 0 ns
+     - Run 017: 3,983 cycles and 70 builds at 889 ps, 3,001 and 77 at 800 ps; ``status_sweep`` passes at both
+       periods on release 1.2's RTL and fails in its own windows on release 1.1's RTL and both mutants; the old
+       rule stops every run with ``status sweep rule: a slot of 0 cycles steps 0 ps per build``.
+   * - 32
+     - The idle rule models the core's hold-off as 48 cycles while 800 ps needs at least 50, and the handshake
+       reset sweep covers 68 cycles of the 75-cycle handshake. No run reached the hold-off either: in a simulation
+       without delays a word loaded early is only a newer word, so a 48-cycle core passed every run at 800 ps.
+     - medium
+     - The interface specification gives the hold-off as the fewest cycles that last 42.6 ns (48 at 889 ps, 54 at
+       800 ps). The bench takes it and the reset trial count from the period, and the ``core_reset`` run ends with
+       hold-off trials that raise an event as the hold-off ends and capture the first word loaded after it.
+     - The ``core_reset`` run at both periods in ``scripts/bench_periods.sh``, on the RTL holding off 48 cycles and on
+       a copy holding off 54, and copies of the bench with a fixed hold-off and fixed trials
+     - Run 017: 34 trials at 889 ps and 38 at 800 ps; at 800 ps release 1.2's RTL fails all 13 hold-off trials and
+       nothing else, a 54-cycle copy passes all twelve runs, and both fixed copies stop at 0 ns. A 53-cycle copy,
+       run once outside the script, failed all 13 trials. Listed in ``signoff/pending`` for ``roach_ploc_1g25`` until release 2.0's RTL.
+   * - 33
+     - The core period is written as 889 in the synthesis target, the recovery's port window, six ``set_max_delay``
+       bounds and the reset simulation, so a trial reads paths from a netlist mapped for the old clock, and
+       editing them in place breaks the rebuild of release 1.1.
+     - medium
+     - Each level gives the period once, in its design description, and the synthesis target, the constraints of
+       both modes, the recovery and the reset simulation take it from there (plan, section Levels and the core
+       period).
+     - Release 1.1 rebuilt from the new scheme against commit 40bfec7; ``signoff run --early`` on both levels; the
+       trial synthesis at 800 ps
+     - Run 017: synthesized netlist, floorplan and placed databases of release 1.1 byte for byte as run 016's;
+       ``sdc`` passes with ``max_delays_ns`` 0.889 and 0.8; the 800 ps netlist mapped to a 410 ps target.

@@ -1254,6 +1254,15 @@ You select a level with ``make LEVEL=roach_ploc_1g25``, which builds under ``bui
 from this scheme gives the same netlist and placed database as before, byte for byte (run 017), so the ``[frozen]``
 start of release 2.0 still rebuilds.
 
+Testbench at both periods
+-------------------------
+
+The testbench holds at any core period (section Verification), so that it can be locked before the RTL of release
+2.0 changes. At 889 ps it runs as before on releases 1.1 and 1.2, with the same slot, sweep builds and reset trials,
+and the hold-off trials pass. At 800 ps on release 1.2's RTL eleven runs pass and ``core_reset`` fails in all 13
+hold-off trials, because that RTL holds off 48 cycles where the specification needs 54 (run 017). The
+``roach_ploc_1g25`` configuration lists that run in ``signoff/pending`` until release 2.0's RTL lands.
+
 Trial at 800 ps
 ---------------
 
@@ -1352,9 +1361,9 @@ runs below are those of the sign-off bench, named by their plusargs.
        then low for 1,000 cycles, and ``start`` set again for the builds behind it
    * - ``+test=core_reset``
      - A core reset alone mid-load, mid-pass and mid-drain of a 256-leaf build with the next build queued, a new
-       build offered from inside the reset and accepted within 16 cycles of its end, then 34 core resets swept
-       2 core cycles apart across a status handshake, with ``core_reset`` and the rest of the status read after
-       each reset
+       build offered from inside the reset and accepted within 16 cycles of its end, then core resets swept
+       2 core cycles apart across a whole status handshake (34 at 889 ps, 38 at 800 ps), with ``core_reset`` and
+       the rest of the status read after each reset
    * - ``+test=ring_reset``
      - A ring reset alone mid-build with capture, shift and update inside it, mid-shift, and while idle with no
        ring traffic. A sticky error is cleared by it, a shift starts right after it ends, and the build in progress
@@ -1386,16 +1395,32 @@ planned.
 
 Release 1.2's testbench patch adds a twelfth run and tightens every ring capture. A capture that reads idle must
 match, at the ports, some core cycle in the 12 ``ring_clk`` cycles before it in which no build was loading, no record
-was pending and the count of root beats accepted equalled ``builds`` (modulo 2\ :sup:`16`). Captures within 16
-``ring_clk`` edges of a ring reset's end may read all zeros, as the interface specification allows. The new run,
-``+test=status_sweep``, sends 70 isolated 2-leaf builds in slots of 3,983 core cycles, which is 59 status
-handshakes plus one core cycle, so each build's status loads fall one core cycle later against the build than the
-last build's did, and every phase of both windows is met. Each build gets a capture 20 cycles after its first node
+was pending, the core was past its hold-off and the count of root beats accepted equalled ``builds`` (modulo
+2\ :sup:`16`). The bench keeps 2 us of that history. Captures within 16 ``ring_clk`` edges of a ring reset's end may
+read all zeros, as the interface specification allows. The new run, ``+test=status_sweep``, sends isolated 2-leaf
+builds in slots of a whole number of core cycles just over a whole number of status handshakes, so each build's
+status loads fall up to one core cycle later against the build than the last build's did, and every phase of both
+windows is met. At 889 ps that is 70 builds in slots of 3,983 cycles (59 handshakes and 887 ps), and at 800 ps 77
+builds in slots of 3,001 cycles (40 handshakes and one cycle). Each build gets a capture 20 cycles after its first node
 beat is offered and one 20 cycles after its root beat is accepted. A wrapper around the bench
 (``tb/status_word_check_tb.sv``, RTL only) checks the RTL's next status word in every core cycle of every run by the
 same rule. ``scripts/eco_bench.sh`` runs both on the patched RTL, where they must pass, and on release 1.1's RTL and
 two mutants that each drop one new term, where each must fail in its own window. The sweep meets each window in
 exactly one build, so each window at the ports rests on one capture; the per-cycle check sees every cycle.
+
+The patch also ends the ``core_reset`` run with hold-off trials, one for each core cycle of a ``ring_clk`` period
+(12 at 889 ps, 13 at 800 ps). Each resets the idle core, raises a short-build event in the first cycle after the
+specification's hold-off, and captures 15 ns later. The first word loaded after the hold-off carries both the
+core-reset and the short-build event, so a capture that shows the core reset alone read a word loaded inside the
+hold-off.
+
+The bench takes the core period from ``+period_ns``, which it requires, and rounds it to whole picoseconds once.
+Every count that stands for a time on the ring side is derived from it (run 017 lists them), and the bench checks
+its own arithmetic before the first edge: the sweep must step more than 0 and at most one cycle per build and cover
+a whole handshake, the reset trials must cover a handshake, and the hold-off must be the fewest cycles that last
+42.6 ns. ``scripts/bench_periods.sh`` runs the release 1.2 bench at 889 ps and 800 ps, compares the printed slot,
+builds, trials and hold-off with the values above, and shows that a copy with the old slot rule, a fixed 48-cycle
+hold-off or fixed 34 reset trials stops at 0 ns.
 
 The mutant draw of the sign-off command is caught in full but for one mutant, which holds the compactor's clock-gate
 enable on. No port can show it. The compactor's gate shares its enable with the datapath's, both close one edge

@@ -41,6 +41,127 @@ from there. Release 1.1 built from this checkout at 8 threads gave the same file
 The reset simulation on the RTL printed the same lines at 889 ps as before, to the picosecond of its last event, and
 passes at 800 ps. ``signoff run --early`` passed on both placed databases, with ``max_delays_ns`` 0.889 and 0.8.
 
+Testbench at 800 ps
+===================
+
+At 800 ps a status handshake of 6 ``ring_clk`` cycles is exactly 75 core cycles. The status sweep of release 1.2's
+bench looked for a slot just over a whole number of handshakes and found none, so the run stopped with ``status
+sweep build 1 started 2454 cycles late``. The idle rule modelled the core's hold-off as 48 cycles, and the handshake
+reset sweep covered 68 cycles of the 75. The bench now rounds the period to whole picoseconds once and derives from
+it the sweep's slot (the whole cycles above the span, or one more when the span is whole), its builds, the reset
+trials, the hold-off (the fewest cycles that last 42.6 ns) and every wait that stands for a ring-side time. It checks
+its own arithmetic and stops at 0 ns with a ``BENCH FAIL`` line that names the broken rule.
+
+``scripts/bench_periods.sh`` runs the release 1.2 bench on the patched RTL at both periods and compares the printed
+figures with these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 889 ps
+     - 800 ps
+   * - Status sweep slot (cycles), handshakes in it, step per build
+     - 3,983, 59, 887 ps
+     - 3,001, 40, 800 ps
+   * - Status sweep builds
+     - 70
+     - 77
+   * - Handshake reset trials, 2 cycles apart
+     - 34
+     - 38
+   * - Hold-off in the idle rule (cycles)
+     - 48
+     - 54
+   * - Hold-off trials, capture delay (cycles)
+     - 12, 17
+     - 13, 19
+
+At 889 ps the slot, builds and trials are those of run 016, and ``signoff run --only lock,design,bench`` passes on
+``roach_ploc`` (15 of 15) and ``roach_ploc_eco`` (16 of 16) with the same figures (``bench_build_cycles`` 10,899,
+``bench_pass_clusters`` 8,329, ``bench_passes`` 115, ``bench_builds`` 8). Coverage stays at 100% of lines and 98.9%
+of branches, and the mutant draw at 30 of 30 and 19 of 20, on the release 1.1 bench.
+
+At 800 ps, with the sweep, the hold-off model and the reset trials derived, all twelve runs passed on release 1.2's
+RTL. The 48-cycle hold-off was not reached, because in a simulation without delays a word loaded six cycles early
+is only a newer valid word, the idle rule bounds the crossing latency from above only, and no run raised an event
+inside the hold-off or captured within 60 ns of a reset. The ``core_reset`` run of the release 1.2 bench therefore
+gained hold-off trials. Each resets the idle core, raises a short-build event in the first cycle after the
+specification's hold-off, and captures 15 ns later. The first word loaded after the hold-off must carry both the
+core reset and the short build, so a capture with the core reset alone read a word loaded inside the hold-off. At
+800 ps that run fails on release 1.2's RTL in all 13 trials, and it is the test that release 2.0's hold-off must turn
+to a pass::
+
+  BENCH FAIL: hold-off trial 0: the capture shows the core reset without the short build raised as the 54-cycle
+  hold-off ended (at 69810.300 ns, core cycle 87263)
+
+.. list-table:: Release 1.2's RTL at 800 ps, each run
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``small``, ``sizes``, ``identical``, ``errors``, ``random`` (seeds 1 and 2), ``start_clear``
+     - pass
+   * - ``core_reset``
+     - fail, 13 of 13 hold-off trials, nothing else
+   * - ``ring_reset``, ``back_to_back``, ``status_sweep``, ``workload``
+     - pass
+
+A copy of the RTL with a 54-cycle hold-off passes all twelve runs at 800 ps, and one with 53 cycles fails all 13
+trials. At 889 ps the trials pass on releases 1.1 and 1.2. Release 1.1's RTL and the two mutants that each drop one
+term of the state rule fail the sweep in their own windows at both periods. Three deliberate bugs stop every run at
+0 ns: the old slot rule (``status sweep rule: a slot of 0 cycles steps 0 ps per build``), a fixed 48-cycle hold-off
+and fixed 34 reset trials. ``bench_periods.sh`` took 102 s with four jobs.
+
+.. list-table:: Bench counts that stand for a time in the other clock's cycles
+   :header-rows: 1
+
+   * - Count
+     - Stands for
+     - 889 ps
+     - 800 ps
+   * - Handshake reset trials
+     - 2-cycle steps over the 60 ns handshake
+     - 34
+     - 38, was 34 (7 positions missed)
+   * - Handshake trial spacing
+     - One trial's reset, build and ring read
+     - 1,700
+     - 1,890
+   * - Clear race margin
+     - The long-build event crosses before the clearing update
+     - 250
+     - 278
+   * - Ring reset waits, mid-build and mid-shift
+     - Status refreshed before the capture
+     - 600, 200
+     - 667, 223
+   * - Hold-off in the idle rule
+     - The specification's hold-off
+     - 48
+     - 54, was 48
+   * - Idle rule history
+     - A ring access after the capture, the capture's window and a reset with its hold-off
+     - 2 us (2,250), was 1,024 cycles (910 ns)
+     - 2 us (2,500), was 1,024 cycles (819 ns)
+   * - Sweep leaf gap, capture offsets, root release
+     - Waits against the status copy
+     - 160, 20, 1,400
+     - 178, 23, 1,556
+   * - Sweep watchdog
+     - The sweep's length
+     - 278,810 (builds x slot)
+     - 231,077
+   * - Event-clear trials, crossing and ring reset rules
+     - Counted in ``ring_clk`` cycles
+     - 211, 12, 4
+     - unchanged
+
+A capture is checked about 71 ring cycles after it is taken, and its window reaches 12 ring cycles further back, or
+more around a core reset, about 960 ns in all. The 1,024-cycle history fell short of that at either period, and a
+check added for a window that runs past the history caught it at 800 ps on release 1.1's RTL. It now holds 2 us, and
+every run at 889 ps prints as before. The event-clear race prints the same pattern at both periods.
+
 Synthesis and placement at 800 ps
 =================================
 
@@ -316,6 +437,7 @@ ps.
 Not run
 =======
 
-The trial stopped at the clock trees, since repair at global route did not converge. Hold at the ports, the ``shift``
+Gate simulation of the changed bench, and coverage and mutants on the ECO configuration, were not run. The trial
+stopped at the clock trees, since repair at global route did not converge. Hold at the ports, the ``shift``
 mode, the FF corner's setup, detailed routing, extraction and sign-off were not run. The groups rest on placement
 parasitics, and the SRAM paths on the SRAM's typical view.

@@ -46,15 +46,25 @@ signoff run signoff/roach_ploc_eco.toml --only lock,design,bench -j 2 \
   --out build/signoff/ci_eco_function > "$out/signoff_eco_function.log" 2>&1 &
 eco_function_job=$!
 
+# Start the 1.25 GHz level's function checks, on release 1.2's RTL until release 2.0 has its own
+echo "Starting sign-off lock, design and bench of the 1.25 GHz level"
+signoff run signoff/roach_ploc_1g25.toml --only lock,design,bench -j 2 \
+  --out build/signoff/ci_1g25_function > "$out/signoff_1g25_function.log" 2>&1 &
+fast_function_job=$!
+
 # Check the model, the cases and the SRAM model
 step model_test python3 model/test_model.py
 step cases_current python3 tests/cases/generate_cases.py --check
 step sram_model_test bash tests/run_sram_model_test.sh
 step reset_simulation_rtl bash scripts/reset_sim
+step reset_simulation_rtl_1g25 bash scripts/reset_sim -design designs/roach_ploc_1g25.json -out build/ci/reset_sim_1g25
 step reset_simulation_fault tclsh tests/reset_sim_faults.tcl build/ci/reset_sim_faults
 
 # Run the release 1.2 status checks on the patched RTL, release 1.1's RTL and the two mutants
 step eco_bench bash scripts/eco_bench.sh build/ci/eco_bench
+
+# Run the testbench at both core periods
+step bench_periods bash scripts/bench_periods.sh build/ci/bench_periods
 
 # Run the flow through placement and its checks
 step flow make ci-flow THREADS="$threads"
@@ -75,6 +85,14 @@ if ! tail -n 1 "$out/signoff_eco_function.log" | grep -q "^SIGNOFF PARTIAL"; the
   eco_function_status=1
 fi
 record signoff_eco_function $eco_function_status
+
+wait $fast_function_job
+fast_function_status=$?
+tail -n 6 "$out/signoff_1g25_function.log"
+if ! tail -n 1 "$out/signoff_1g25_function.log" | grep -q "^SIGNOFF PARTIAL"; then
+  fast_function_status=1
+fi
+record signoff_1g25_function $fast_function_status
 
 tail -n 8 "$out/flow.log"
 if [ "$failed" -ne 0 ]; then

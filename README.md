@@ -19,8 +19,8 @@ other net, and every layer from V4 up. `make signoff` ran from an empty build fo
 40bfec7, in one go at 8 threads in 110 minutes (6,607 s), built release 1.1, then the ECO and both sets of views, and gave
 `SIGNOFF PASS` on both configurations: 28 passed for `roach_ploc` and 29 passed for `roach_ploc_eco` (run 016). Every
 project check passed on both layouts. That is 11 of 11 checks of the sign-off script on release 1.1 and 15 of
-15 on release 1.2, the status checks of the patched testbench included. `signoff/pending` lists nothing, because
-nothing fails. Run 015, from commit 5070acf, passed as well, but it read the ECO database back from DEF, which left
+15 on release 1.2, the status checks of the patched testbench included. Nothing of `roach_ploc` or `roach_ploc_eco`
+stands in `signoff/pending`. Run 015, from commit 5070acf, passed as well, but it read the ECO database back from DEF, which left
 the shapes alone but moved the flow's extraction and the views (record `runs/015_eco_from_def.rst`). The GPU top
 should take release 1.2. How it connects the block, and what changed in the views, is in `doc/integration.rst`.
 
@@ -37,8 +37,20 @@ timed scan enable tree (run 013, commit ee7ba1f).
 | 1.1 | ee7ba1f | 013 | SIGNOFF PASS, 11 of 11 checks of the sign-off script | Monitor corridor and landing, 6 ps internal hold, spare cells, shift-mode timing and models, compact abstract, scan enable timing |
 | 1.2 | 40bfec7 | 016 | SIGNOFF PASS on release 1.1 and on the ECO, 11 of 11 and 15 of 15 checks of the sign-off scripts | Metal-only ECO: `state` reads drain until a build is delivered and counted |
 
-Each release builds from its own commit with `make signoff`. The commits after 40bfec7 change only documents and run
-records.
+Each release builds from its own commit with `make signoff`. The commits after 40bfec7 add the groundwork of release
+2.0 below. From them release 1.1 synthesizes and places byte for byte as from 40bfec7 (run 017), and the changed
+testbench passes on both releases with the same figures, but the later stages and the full sign-off have not been
+rerun there.
+
+Release 2.0, the 1.25 GHz speed grade, is in progress: the same function, outline and pins closed at 800 ps at SS
+(level `roach_ploc_1g25`, plan section Release 2.0 speed grade). Closed so far: the locked limits of the level, its
+sign-off configuration on release 1.2's patched RTL for now, one core period per level taken from its design
+description, a testbench that holds at any period and checks the core's hold-off, and a trial at 800 ps (run 017,
+commits 55c7bdd and 404ccbf). The trial misses by 111.9 ps after placement and 84.0 ps after the clock trees, almost
+all of it on the `node_tready` and `leaf_tvalid` port paths, and the plan lists the RTL changes taken from it. Open:
+the testbench is to be locked from commit 789f374 on (its `tb/`, `eco/tb.patch` and `tests/cases/`), then the RTL of
+release 2.0 and its layout. At 800 ps release 1.2's RTL fails the `core_reset` run on its 48-cycle hold-off, which
+`signoff/pending` lists for `roach_ploc_1g25` until release 2.0's RTL brings 54 cycles.
 
 ## Targets and results
 
@@ -123,9 +135,20 @@ Release 1.2 adds the state rule of the interface specification, its RTL and test
 metal-only ECO scripts on release 1.1's final database, the ECO's own sign-off configuration
 (`signoff/roach_ploc_eco.toml`) and views, and design review rows 27 to 30. Releases 1.0 (run 011), 1.1 (run 013)
 and 1.2 (run 016) passed the sign-off command and every check of the project's own from an empty build folder.
+For release 2.0: the limits of `roach_ploc_1g25`, its configuration and design description, the core period taken
+from each level's description, the testbench at any period with its hold-off trials, the 800 ps trial (run 017) and
+design review rows 31 to 33.
 
 Open:
 
+- Release 2.0: the RTL changes that the plan takes from run 017, then placement at 800 ps within about 5%, the
+  layout, recovery to the Vt mix (synthesis at 800 ps maps 31.3% of the cells to SLVT) and sign-off. The level's
+  `core_reset` run fails at 800 ps on release 1.2's 48-cycle hold-off and is listed in `signoff/pending`. The
+  trial's global route repair did not converge and was stopped; hold at the ports, the `shift` mode and FF setup
+  were not read at 800 ps.
+- The hold-off trials see an early status word only through the RTL's crossing latency, and a core that raised the
+  short-build event one cycle late would fail them with the same message. Gate simulation of the changed testbench
+  has not been run, and `+period_ns` is now required by the bench.
 - The clock tree stays on LVT. Only the whole tree was tried on RVT, and moving part of it was not tried.
 - The leakage floor is set by the critical paths. Moving it needs more slack on them, for example upsizing RVT gates
   in place of SLVT ones, which changes footprints and routing, or a synthesis that maps the critical cones for RVT.
@@ -165,7 +188,10 @@ from `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`) and never copied.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and case checks, SRAM model test, four-state reset simulation and its fault case, the release 1.2 patches and `scripts/eco_bench.sh`, the flow through placement with the floorplan check and its fault cases, the scan shift simulation and its fault cases, the Vt mix check and its fault case, `signoff --early` on the placed database, `signoff --only lock,design,bench,coverage,mutants` on release 1.1's configuration and `signoff --only lock,design,bench` on the ECO's |
+| `make ci` | The test command: model and case checks, SRAM model test, four-state reset simulation at 889 ps and 800 ps and its fault case, the release 1.2 patches, `scripts/eco_bench.sh` and `scripts/bench_periods.sh`, the flow through placement with the floorplan check and its fault cases, the scan shift simulation and its fault cases, the Vt mix check and its fault case, `signoff --early` on the placed database, `signoff --only lock,design,bench,coverage,mutants` on release 1.1's configuration and `signoff --only lock,design,bench` on the ECO's and on the 1.25 GHz level's |
+| `make ... LEVEL=roach_ploc_1g25` | Any flow stage for the 1.25 GHz level, under `build/roach_ploc_1g25/`, at the period of `designs/roach_ploc_1g25.json`; the default level is `roach_ploc` (`design.json`, 889 ps) |
+| `make bench-periods` | The release 1.2 testbench at 889 ps and 800 ps: every run, the printed slot, builds, trials and hold-off against their expected values, the hold-off trials on the 48-cycle RTL and a 54-cycle copy, the status sweep on release 1.1's RTL and the mutants, and the copies with a broken rule of the bench's arithmetic |
+| `make paths`, `make paths-cts` | The worst setup endpoints at SS of the placed or clock tree database, with each port group and the SRAM paths, grouped by unit and cause (`reports/paths_*_groups.rpt`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make recover`, `make finish` | One flow stage each, restarting from the previous stage's database under `build/roach_ploc/`; a stage reruns when the content of its inputs changes, and logs its wall time and peak memory in `logs/stage_times.txt`. `place` adds the spare cells after global placement. `groute` routes globally, repairs setup and hold on the estimated wires and counts its hold buffers (`reports/route_global.rpt`); `route` routes in detail. `eco` extracts the routed wires in a session of its own and repairs slew, setup and hold on them by moving cells between RVT, LVT and SLVT, which changes no wire. `recover` moves cells to a slower Vt where timing allows, writes `reports/recover.rpt` and `reports/recover_stays.rpt` (why each LVT and SLVT cell stays), and writes the Vt counts and TT leakage before and after (`reports/vt_eco.rpt`, `reports/vt_recover.rpt`) |
 | `make views` | The hand-off views in `build/roach_ploc/views/`: `roach_ploc.gds`, the abstract `roach_ploc.lef`, the netlist `roach_ploc.v`, `roach_ploc.spef`, the standalone `roach_ploc.func.sdc` and `roach_ploc.shift.sdc`, and the Liberty models `roach_ploc_ss.lib`, `roach_ploc_ff.lib`, `roach_ploc_shift_ss.lib` and `roach_ploc_shift_ff.lib`, each corner and mode written in a session of its own |
 | `make check-views` | The views check and its ten fault cases |
@@ -188,11 +214,12 @@ from `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`) and never copied.
 | `rtl/` | The SystemVerilog, one module per file, top `roach_ploc` |
 | `tb/` | The testbench and the project's SRAM model |
 | `model/` | The reference model and its test |
-| `tests/` | Generated cases (`tests/cases/`, with their generator), the SRAM model test, and the fault cases of the floorplan, Vt mix, reset, scan shift and views checks |
+| `tests/` | Generated cases (`tests/cases/`, with their generator), the SRAM model test, the fault cases of the floorplan, Vt mix, reset, scan shift and views checks, and the testbench's own (`tests/bench_faults/`, with a 54-cycle hold-off copy of the RTL that is not a fault) |
+| `designs/` | The design description of the 1.25 GHz level |
 | `constraints/` | The SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one for each stage |
-| `scripts/` | The CI and sign-off drivers, the floorplan, Vt, views, timing and scan enable checks, the hold loss measurement, and the scan shift and reset simulations |
+| `scripts/` | The CI and sign-off drivers, the floorplan, Vt, views, timing and scan enable checks, the hold loss measurement, the scan shift and reset simulations, the testbench at both periods and the path report |
 | `eco/` | Release 1.2: the RTL and testbench patches, the two one-term mutants, the ECO's design description, and the ECO scripts |
-| `signoff/` | The sign-off configurations of release 1.1 and of the release 1.2 ECO, the specification's locked limits and the open items (`signoff/pending`) |
+| `signoff/` | The sign-off configurations of release 1.1, of the release 1.2 ECO and of the 1.25 GHz level, the specification's locked limits of both levels and the open items (`signoff/pending`) |
 | `doc/` | The plan, the interface specification, the design review and the integration notes |
 | `runs/` | The run table and a record of each run that decided something |
