@@ -5,10 +5,10 @@
 This run prepares release 2.0, the 1.25 GHz speed grade, with no RTL change. Release 1.2's patched RTL was
 synthesized for 800 ps and taken through the floorplan, scan replacement, spare cells, placement and the clock
 trees of release 1.1 at the level ``roach_ploc_1g25`` (``make cts LEVEL=roach_ploc_1g25 THREADS=4`` at commit
-55c7bdd, ``make paths paths-cts`` at commit 404ccbf), and the testbench was run at both periods. Timing was read at SS in ``func`` with 5% OCV and the 27 ps setup
-uncertainty, on placement parasitics, with ideal clocks after placement and propagated clocks after the clock tree
-(``make paths paths-cts``). The 889 ps figures are run 013's placed and clock tree databases, which run 016 rebuilt
-bit for bit from commit 40bfec7, read by the same script.
+55c7bdd), and the testbench was run at both periods (commit 789f374). Timing was read at SS in ``func`` with 5% OCV
+and the 27 ps setup uncertainty, on placement parasitics, with ideal clocks after placement and propagated clocks
+after the clock trees (``make paths paths-cts`` at commit 404ccbf). The 889 ps figures come from run 013's placed and
+clock tree databases, which run 016 rebuilt bit for bit from commit 40bfec7, read by the same script.
 
 .. image:: images/017_place.png
    :width: 600
@@ -80,7 +80,9 @@ figures with these:
 At 889 ps the slot, builds and trials are those of run 016, and ``signoff run --only lock,design,bench`` passes on
 ``roach_ploc`` (15 of 15) and ``roach_ploc_eco`` (16 of 16) with the same figures (``bench_build_cycles`` 10,899,
 ``bench_pass_clusters`` 8,329, ``bench_passes`` 115, ``bench_builds`` 8). Coverage stays at 100% of lines and 98.9%
-of branches, and the mutant draw at 30 of 30 and 19 of 20, on the release 1.1 bench.
+of branches, and the mutant draw at 30 of 30 and 19 of 20, on the release 1.1 bench. Sign-off's ``gatesim`` with the
+changed benches passed on run 016's synthesized and final netlists of release 1.1 (22 of 22 items) and of the
+release 1.2 ECO (24 of 24).
 
 At 800 ps, with the sweep, the hold-off model and the reset trials derived, all twelve runs passed on release 1.2's
 RTL. The 48-cycle hold-off was not reached, because in a simulation without delays a word loaded six cycles early
@@ -437,7 +439,7 @@ ps.
 Not run
 =======
 
-Gate simulation of the changed bench, and coverage and mutants on the ECO configuration, were not run. The trial
-stopped at the clock trees, since repair at global route did not converge. Hold at the ports, the ``shift``
+Coverage and mutants on the ECO configuration were not run. The trial stopped at the clock trees, since repair at
+global route did not converge. Hold at the ports, the ``shift``
 mode, the FF corner's setup, detailed routing, extraction and sign-off were not run. The groups rest on placement
 parasitics, and the SRAM paths on the SRAM's typical view.

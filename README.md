@@ -147,8 +147,7 @@ Open:
   trial's global route repair did not converge and was stopped; hold at the ports, the `shift` mode and FF setup
   were not read at 800 ps.
 - The hold-off trials see an early status word only through the RTL's crossing latency, and a core that raised the
-  short-build event one cycle late would fail them with the same message. Gate simulation of the changed testbench
-  has not been run, and `+period_ns` is now required by the bench.
+  short-build event one cycle late would fail them with the same message. The bench now requires `+period_ns`.
 - The clock tree stays on LVT. Only the whole tree was tried on RVT, and moving part of it was not tried.
 - The leakage floor is set by the critical paths. Moving it needs more slack on them, for example upsizing RVT gates
   in place of SLVT ones, which changes footprints and routing, or a synthesis that maps the critical cones for RVT.
