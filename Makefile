@@ -16,16 +16,17 @@ SCAN_CHAINS ?= 10
 
 # Levels
 # A level's design description names its RTL and testbench and gives its core clock period, which the synthesis
-# target, the constraints, the recovery's port window and the reset simulation all take from it. The 1.25 GHz
-# level runs on release 1.2's patched RTL, made by eco-sources, until its own RTL exists.
+# target, the constraints, the recovery's port window and the reset simulation all take from it. Release 2.0 (the
+# 1.25 GHz level) takes its changed modules from rtl_1g25/ and the rest from rtl/; its testbench is release 1.2's,
+# made by eco-sources.
 ECO_BUILD ?= build/$(DESIGN)_eco
 ECO_SRC := $(ECO_BUILD)/src
 LEVEL_DESIGN.roach_ploc := design.json
-LEVEL_SOURCES.roach_ploc :=
+LEVEL_RTL_FILES.roach_ploc := $(sort $(wildcard rtl/*.sv))
 LEVEL_DESIGN.roach_ploc_1g25 := designs/roach_ploc_1g25.json
-LEVEL_SOURCES.roach_ploc_1g25 := $(ECO_SRC)/design.json
+LEVEL_RTL_FILES.roach_ploc_1g25 := $(sort $(wildcard rtl/*.sv rtl_1g25/*.sv))
 LEVEL_DESIGN := $(LEVEL_DESIGN.$(LEVEL))
-LEVEL_SOURCES := $(LEVEL_SOURCES.$(LEVEL))
+LEVEL_RTL_FILES := $(LEVEL_RTL_FILES.$(LEVEL))
 ifeq ($(LEVEL_DESIGN),)
 $(error No design description for the level $(LEVEL))
 endif
@@ -35,7 +36,7 @@ LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
 RTL := design.json $(sort $(wildcard rtl/*.sv))
-LEVEL_RTL := $(LEVEL_DESIGN) $(sort $(wildcard rtl/*.sv)) $(if $(LEVEL_SOURCES),eco/rtl.patch scripts/eco_sources.sh)
+LEVEL_RTL := $(LEVEL_DESIGN) $(LEVEL_RTL_FILES)
 SDC := $(sort $(wildcard constraints/*.sdc)) constraints/core_period.tcl $(LEVEL_DESIGN)
 
 # Tool environment
@@ -99,7 +100,7 @@ $(STAMPS)/finish.hash: FORCE
 	$(call stamp,flow/finish.tcl,$(THREADS))
 
 # Synthesize the level's RTL for its core period
-$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.hash $(LEVEL_SOURCES)
+$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.hash
 	@mkdir -p $(LOGS) $(@D)
 	SYNTH_OUT=$(@D) $(call timed,synth) yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
 
@@ -267,6 +268,20 @@ check-floorplan-faults: $(BUILD)/place.odb
 # Run the early sign-off on the placed design
 early: $(BUILD)/place.odb
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.odb
+
+# Place globally only and check the level's constraints and taps there, which CI does for the 1.25 GHz level
+# The placement goes to its own folder, since a full placement in the build folder would take it as its own.
+GLOBAL_BUILD := $(BUILD)/global
+.PHONY: place-global early-global
+place-global: $(GLOBAL_BUILD)/place_global.odb
+$(GLOBAL_BUILD)/place_global.odb: $(STAMPS)/place.hash $(BUILD)/floorplan.odb
+	@mkdir -p $(LOGS) $(@D)
+	cp $(BUILD)/floorplan.odb $(@D)/floorplan.odb
+	RESULTS_DIR=$(@D) PLACE_STOP=global $(call timed,place_global) $(OPENROAD) -log $(LOGS)/place_global.log \
+	  flow/place.tcl
+
+early-global: $(GLOBAL_BUILD)/place_global.odb
+	signoff run signoff/$(LEVEL).toml --early $(GLOBAL_BUILD)/place_global.odb
 
 # Shift a pattern through every chain of the placed netlist
 scan-shift: $(BUILD)/place.odb

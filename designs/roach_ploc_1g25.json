@@ -1,22 +1,22 @@
 {
   "top": "roach_ploc",
   "files": [
-    "build/roach_ploc_eco/src/rtl/roach_ploc_pkg.sv",
-    "build/roach_ploc_eco/src/rtl/synchronizer.sv",
-    "build/roach_ploc_eco/src/rtl/reset_synchronizer.sv",
-    "build/roach_ploc_eco/src/rtl/clock_gate.sv",
-    "build/roach_ploc_eco/src/rtl/sram_bank.sv",
-    "build/roach_ploc_eco/src/rtl/bank_port.sv",
-    "build/roach_ploc_eco/src/rtl/distance_unit.sv",
-    "build/roach_ploc_eco/src/rtl/distance_array.sv",
-    "build/roach_ploc_eco/src/rtl/running_minimum.sv",
-    "build/roach_ploc_eco/src/rtl/pair_detector.sv",
-    "build/roach_ploc_eco/src/rtl/compactor.sv",
-    "build/roach_ploc_eco/src/rtl/leaf_loader.sv",
-    "build/roach_ploc_eco/src/rtl/build_controller.sv",
-    "build/roach_ploc_eco/src/rtl/node_drain.sv",
-    "build/roach_ploc_eco/src/rtl/ring_register.sv",
-    "build/roach_ploc_eco/src/rtl/roach_ploc.sv"
+    "rtl/roach_ploc_pkg.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_bank.sv",
+    "rtl/bank_port.sv",
+    "rtl_1g25/distance_unit.sv",
+    "rtl_1g25/distance_array.sv",
+    "rtl/running_minimum.sv",
+    "rtl/pair_detector.sv",
+    "rtl/compactor.sv",
+    "rtl_1g25/leaf_loader.sv",
+    "rtl_1g25/build_controller.sv",
+    "rtl_1g25/node_drain.sv",
+    "rtl/ring_register.sv",
+    "rtl_1g25/roach_ploc.sv"
   ],
   "inc": [],
   "clocks": [

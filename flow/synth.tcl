@@ -38,6 +38,10 @@ hierarchy -check -top $top
 synth -top $top -flatten -noabc
 opt -purge
 
+# Mark the gates that drive a net marked late_select in the RTL, since splitting the nets drops its mark
+select -set late_select a:late_select %ci1 t:* %i
+setattr -set late_select 1 @late_select
+
 # Name each register after the bit it drives
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
@@ -68,8 +72,19 @@ foreach lib $logic_libs {
 }
 setundef -zero
 set ::env(YOSYS_MAX_THREADS) 1
-abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $logic_target_ps \
-  -script "+strash;dch;map -B 0.9 {D};topo;stime -c;buffer -c;upsize -c {D};dnsize -c {D}"
+set abc_script "+strash;dch;map -B 0.9 {D};topo;stime -c;buffer -c;upsize -c {D};dnsize -c {D}"
+select -set late_select a:late_select t:* %i
+set late_gates [lindex [tee -q -s result.string select -count @late_select] 0]
+if {$late_gates == 0} {
+  abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $logic_target_ps -script $abc_script
+} else {
+  # Map the gates that drive a late_select net on their own
+  # Their select arrives late in the cycle, and ABC takes every input as early. Mapped with the rest, it folds the
+  # select into the logic of both data inputs; mapped apart, the select reaches each bit through one or two gates.
+  log "Mapping $late_gates late select gates apart"
+  abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $logic_target_ps -script $abc_script * @late_select %d
+  abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $logic_target_ps -script $abc_script @late_select
+}
 opt_clean -purge
 
 # Tie constants and buffer feedthroughs

@@ -33,7 +33,9 @@ for tool in verilator python3 patch timeout awk xargs; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
 for file in eco/design.json eco/rtl.patch eco/tb.patch eco/mutants/drop_build_finished.patch \
-            eco/mutants/drop_root_delivered.patch scripts/eco_sources.sh scripts/icg_model.v; do
+            eco/mutants/drop_root_delivered.patch scripts/eco_sources.sh scripts/icg_model.v scripts/build_margins.py \
+            scripts/level_sources.py \
+            designs/roach_ploc_1g25.json; do
   [ -s "$root/$file" ] || fail "$file is missing or empty"
 done
 
@@ -88,6 +90,12 @@ echo "Making release 1.1's RTL under the release 1.2 testbench"
 rm -rf "$out/release_1_1"
 mkdir -p "$out/release_1_1"
 cp -R "$root/rtl" "$out/release_1_2/tb" "$out/release_1_1/"
+echo "Making release 2.0's RTL under the release 1.2 testbench"
+rm -rf "$out/release_2_0"
+mkdir -p "$out/release_2_0"
+cp -R "$root/rtl" "$out/release_1_2/tb" "$out/release_2_0/"
+(cd "$root" && python3 scripts/level_sources.py designs/roach_ploc_1g25.json "$out/release_1_2/design.json" \
+  "$out/release_2_0/rtl") || fail "release 2.0's sources do not match release 1.2's module set"
 for mutant in drop_build_finished drop_root_delivered; do
   echo "Making mutant $mutant"
   rm -rf "${out:?}/$mutant"
@@ -118,7 +126,7 @@ done
 for name in "${!fault_rules[@]}" holdoff_54_cycles; do
   [ -s "$root/tests/bench_faults/$name.patch" ] || fail "tests/bench_faults/$name.patch is missing"
 done
-variants=(release_1_2 release_1_1 drop_build_finished drop_root_delivered holdoff_54_cycles "${faults[@]}")
+variants=(release_1_2 release_2_0 release_1_1 drop_build_finished drop_root_delivered holdoff_54_cycles "${faults[@]}")
 
 # Build every variant once, at most four at a time
 # The C++ is compiled without optimization, which builds in a third of the time, because the compile takes far
@@ -164,6 +172,7 @@ run_list=$out/runs.txt
 for plusargs in "${runs[@]}"; do
   for period in 0.889 0.800; do
     echo "release_1_2 $period $plusargs" >> "$run_list"
+    echo "release_2_0 $period $plusargs" >> "$run_list"
   done
   echo "holdoff_54_cycles 0.800 $plusargs" >> "$run_list"
   for fault in "${faults[@]}"; do
@@ -293,6 +302,27 @@ for period in 0.889 0.800; do
       problems=$((problems + 1))
     fi
   done
+done
+
+# Release 2.0's RTL at both periods, which must pass every run, with each run's smallest build margin
+for period in 0.889 0.800; do
+  echo "Release 2.0 at $period ns"
+  logs=()
+  for plusargs in "${runs[@]}"; do
+    log=$(log_of release_2_0 "$period" "$plusargs")
+    logs+=("$log")
+    check_figure "$log" "$period" reset_holdoff_cycles
+    if [ "$(verdict "$log")" = PASS ]; then
+      record release_2_0 "$period" "$plusargs" PASS
+    else
+      record release_2_0 "$period" "$plusargs" "FAIL (unexpected)"
+      problems=$((problems + 1))
+    fi
+  done
+  if ! python3 "$root/scripts/build_margins.py" "${logs[@]}" | tee -a "$summary"; then
+    note "FAIL  the build margins of release 2.0 at $period ns could not be read"
+    problems=$((problems + 1))
+  fi
 done
 
 # Release 1.2's RTL with a 54-cycle hold-off at 800 ps, which must pass every run
