@@ -125,4 +125,10 @@ dict for {via count} $database_vias {
 }
 
 # Draw the routed layout without the supply
-save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/route.png
+# The offscreen renderer once stopped with a stray Tcl error, so a failed drawing is tried again.
+set drawing [list save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/route.png]
+if {[catch $drawing message]} {
+  puts "Drawing failed ($message), trying again"
+  {*}$drawing
+}

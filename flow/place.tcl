@@ -67,6 +67,11 @@ source $::env(FLOW_DIR)/scan_enable_tree.tcl
 estimate_parasitics -placement
 write_db $results/place_global.odb
 
+# Stop here when only the global placement is asked for
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+  exit
+}
+
 # Buffer the ports and repair slew and load
 buffer_ports
 repair_design
@@ -94,4 +99,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 tee -file $reports/place_congestion.rpt {global_route -allow_congestion -verbose}
 
 # Draw the placement without the power grid
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/place.png
+# The offscreen renderer once stopped with a stray Tcl error, so a failed drawing is tried again.
+set drawing [list save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/place.png]
+if {[catch $drawing message]} {
+  puts "Drawing failed ($message), trying again"
+  {*}$drawing
+}

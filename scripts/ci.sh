@@ -34,8 +34,9 @@ step() {
 }
 
 # Start the function checks beside the flow
-echo "Starting sign-off lock, design, bench, coverage and mutants"
-signoff run signoff/roach_ploc.toml --only lock,design,bench,coverage,mutants -j 6 \
+# Release 1.1's mutants run in the release run only, since its RTL is frozen; release 2.0's run here.
+echo "Starting sign-off lock, design, bench and coverage"
+signoff run signoff/roach_ploc.toml --only lock,design,bench,coverage -j 2 \
   --out build/signoff/ci_function > "$out/signoff_function.log" 2>&1 &
 function_job=$!
 
@@ -46,9 +47,9 @@ signoff run signoff/roach_ploc_eco.toml --only lock,design,bench -j 2 \
   --out build/signoff/ci_eco_function > "$out/signoff_eco_function.log" 2>&1 &
 eco_function_job=$!
 
-# Start the 1.25 GHz level's function checks, on release 1.2's RTL until release 2.0 has its own
-echo "Starting sign-off lock, design and bench of the 1.25 GHz level"
-signoff run signoff/roach_ploc_1g25.toml --only lock,design,bench -j 2 \
+# Start the 1.25 GHz level's function checks on release 2.0's RTL
+echo "Starting sign-off lock, design, bench, coverage and mutants of the 1.25 GHz level"
+signoff run signoff/roach_ploc_1g25.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out build/signoff/ci_1g25_function > "$out/signoff_1g25_function.log" 2>&1 &
 fast_function_job=$!
 
@@ -66,8 +67,19 @@ step eco_bench bash scripts/eco_bench.sh build/ci/eco_bench
 # Run the testbench at both core periods
 step bench_periods bash scripts/bench_periods.sh build/ci/bench_periods
 
-# Run the flow through placement and its checks
+# Run release 1.1's flow through placement and its checks, and the 1.25 GHz level through global placement with
+# its early sign-off, side by side
+echo "Starting the 1.25 GHz level's flow through global placement"
+make --no-print-directory LEVEL=roach_ploc_1g25 early-global THREADS=4 > "$out/flow_1g25.log" 2>&1 &
+fast_flow_job=$!
 step flow make ci-flow THREADS="$threads"
+wait $fast_flow_job
+fast_flow_status=$?
+tail -n 4 "$out/flow_1g25.log"
+if ! tail -n 1 "$out/flow_1g25.log" | grep -q "^SIGNOFF PARTIAL"; then
+  fast_flow_status=1
+fi
+record flow_1g25 $fast_flow_status
 
 # Collect the function checks
 wait $function_job
@@ -88,7 +100,7 @@ record signoff_eco_function $eco_function_status
 
 wait $fast_function_job
 fast_function_status=$?
-tail -n 6 "$out/signoff_1g25_function.log"
+tail -n 8 "$out/signoff_1g25_function.log"
 if ! tail -n 1 "$out/signoff_1g25_function.log" | grep -q "^SIGNOFF PARTIAL"; then
   fast_function_status=1
 fi
