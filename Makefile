@@ -46,7 +46,9 @@ export RESULTS_DIR := $(BUILD)
 export REPORTS_DIR := $(REPORTS)
 export QT_QPA_PLATFORM := offscreen
 
-OPENROAD := openroad -no_init -exit -threads $(THREADS)
+# Standard input is closed, since two placements whose input was left open stopped in their drawing step on
+# fragments of stray Tcl commands.
+OPENROAD := openroad -no_init -exit -threads $(THREADS) < /dev/null
 
 # Log a command's wall time and peak memory under a stage name
 timed = /usr/bin/time -a -o $(LOGS)/stage_times.txt -f "$(1) %e s %M kB"

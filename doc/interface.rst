@@ -364,7 +364,7 @@ core appears in the ring-side copy within 12 ``ring_clk`` cycles, and a capture 
 core reset ends, the core answers no request for a hold-off of the fewest whole ``core_clk`` cycles that last at
 least 42.6 ns: 48 cycles at 889 ps and 54 cycles at 800 ps. Its reset event therefore appears within the hold-off
 plus 12 ``ring_clk`` cycles (about 163 ns) at either period. Releases 1.0 to 1.2 hold off 48 cycles at any clock, which
-meets the rule only at 889 ps.
+meets the rule only at 889 ps. Release 2.0 holds off 54 cycles, which meets it at 800 ps and at any slower clock.
 
 Each event (short build, long build, core reset) waits in the core until a status word takes it. An event raised in
 the cycle in which a word is loaded goes into that word. The core-reset event is raised throughout a core reset,
@@ -489,6 +489,39 @@ Requests that meet
      - The read completes with the last copied status. ``core_reset`` appears in a later read.
    * - Ring reset during a build
      - As for ``start`` cleared. The build completes.
+
+Speed grades
+============
+
+Release 2.0 is the 1.25 GHz grade (``core_clk`` 800 ps in func), and releases 1.0 to 1.2 the 1.125 GHz grade (889
+ps). Ports, word layouts, the register map, the state rule of release 1.2 and every handshake are the same in both.
+A user sees these differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Releases 1.0 to 1.2
+     - Release 2.0
+   * - Core clock in func
+     - 889 ps
+     - 800 ps, and any slower clock
+   * - List-to-list latency L at R = 5
+     - 22 cycles
+     - 23 cycles
+   * - A pass over n clusters
+     - n + 22 cycles
+     - n + 23 cycles
+   * - A 2-leaf build, from its TLAST beat to its first node beat, with no stall
+     - 30 cycles
+     - 31 cycles
+   * - Hold-off after a core reset
+     - 48 cycles
+     - 54 cycles
+
+Both grades meet the pass bound of n + 2R + 13 cycles. A build therefore takes one cycle more for each pass on
+release 2.0, and at 800 ps it still takes less time than on release 1.2 at 889 ps.
 
 Throughput figures
 ==================

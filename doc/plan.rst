@@ -196,10 +196,45 @@ register takes position p.
      - 21
      - 23
 
-So L = 2R+12. The controller starts the next pass when the compactor flags the record of the last position, and the
+So L = 2R+12 in releases 1.0 to 1.2. Release 2.0 spends the one cycle that the specification leaves, as a fifth
+register rank in each distance unit (section Release 2.0 RTL), so that L = 2R+13 = 23 at R = 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - Edge
+     - Register, release 2.0
+     - R = 5
+   * - 0 to 2
+     - Source bank, read register and pass read register, as above
+     - 0 to 2
+   * - 3
+     - Merged boxes with the R predecessors
+     - 3
+   * - 4
+     - Extents
+     - 4
+   * - 5
+     - Carry-save rows of each product
+     - 5
+   * - 6
+     - The three products compressed to two vectors
+     - 6
+   * - 7
+     - Distances valid, after one 34-bit addition
+     - 7
+   * - 8, 9
+     - Running minimum stages M and U
+     - 8, 9
+   * - 9+2R to 13+2R
+     - Slot 2R, pair decision, compactor output, write register, destination bank (L)
+     - 19 to 23
+
+In both releases the controller starts the next pass when the compactor flags the record of the last position, and the
 next pass's first read address is sampled on the edge after the last write. A pass over n clusters therefore takes
-``n + 2R + 12`` cycles from its first read to the next pass's first read, against the specification's bound of
-``n + 2R + 13`` (n + 23 at R = 5).
+``n + 2R + 12`` cycles from its first read to the next pass's first read in releases 1.0 to 1.2, and
+``n + 2R + 13`` in release 2.0, against the specification's bound of ``n + 2R + 13`` (n + 23 at R = 5).
 
 The read registers stand in the island channels, the list A one at the west edge, far from the distance units. The
 list A/B select therefore has a register of its own beside the distance array, which keeps the select's fan-out and
