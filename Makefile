@@ -41,6 +41,7 @@ SDC := $(sort $(wildcard constraints/*.sdc)) constraints/core_period.tcl $(LEVEL
 
 # Tool environment
 export THREADS FLOW_HOME NETLIST FUNC_SDC DIE_WIDTH DIE_HEIGHT SCAN_CHAINS LEVEL_DESIGN
+export CHECK_LIMITS := signoff/$(LEVEL).limits.toml
 export FLOW_DIR := $(CURDIR)/flow
 export RESULTS_DIR := $(BUILD)
 export REPORTS_DIR := $(REPORTS)
@@ -398,23 +399,12 @@ eco-paths: $(ECO_BUILD)/views/$(DESIGN)_ff.lib
 
 ci-flow: check-floorplan check-floorplan-faults early scan-shift scan-shift-fault vt-mix vt-mix-fault
 
-# Rebuild release 1.1 to GDS, then the release 1.2 ECO, and run the sign-off command and the project's own checks
-# on both layouts
-# Release 1.1's sign-off runs while the ECO is built and checked. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/$(DESIGN)_ff.lib
+# Rebuild release 1.1 to GDS and release 2.0 beside it, then the release 1.2 ECO, and run the sign-off command and
+# the project's own checks on all three layouts
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff:
 	@mkdir -p $(LOGS)
-	@rm -f $(LOGS)/signoff_release.status
-	( THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" $(call timed,signoff) bash scripts/signoff.sh \
-	  > $(LOGS)/signoff_release.log 2>&1; echo $$? > $(LOGS)/signoff_release.status ) & \
-	$(MAKE) --no-print-directory eco-sources eco-synth eco-views THREADS=$(THREADS); eco_build=$$?; \
-	eco_status=1; \
-	if [ $$eco_build -eq 0 ]; then \
-	  THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" $(call timed,signoff_eco) bash scripts/signoff_eco.sh; \
-	  eco_status=$$?; \
-	fi; \
-	wait; \
-	echo "Release 1.1 sign-off:"; tail -n 16 $(LOGS)/signoff_release.log; \
-	[ "$$(cat $(LOGS)/signoff_release.status)" = 0 ] && [ $$eco_build -eq 0 ] && [ $$eco_status -eq 0 ]
+	THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" $(call timed,release) bash scripts/release.sh
 
 # Run the release 1.2 testbench at 889 ps and 800 ps, with its expected figures, the hold-off trials and the faults
 # of its own arithmetic

@@ -79,10 +79,11 @@ proc summary {problems fine} {
   return $shown
 }
 
-# Read the database and the locked routing limits
+# Read the database and the level's locked limits
+set limits_file [expr {[info exists ::env(CHECK_LIMITS)] ? $::env(CHECK_LIMITS) : "signoff/roach_ploc.limits.toml"}]
 if {[catch {
   read_db $::env(CHECK_DB)
-  set handle [open signoff/roach_ploc.limits.toml]
+  set handle [open $limits_file]
   set limits [read $handle]
   close $handle
   if {![regexp {\ntop_layer\s*=\s*"([^"]+)"} $limits -> top_layer]

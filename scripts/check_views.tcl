@@ -406,9 +406,10 @@ proc netlist_ports {path} {
 # Read the inputs
 set views $::env(VIEWS_DIR)
 set final [file dirname $::env(CHECK_DB)]
+set limits_file [expr {[info exists ::env(CHECK_LIMITS)] ? $::env(CHECK_LIMITS) : "signoff/roach_ploc.limits.toml"}]
 if {[catch {
   read_db $::env(CHECK_DB)
-  set limits [read_text signoff/roach_ploc.limits.toml]
+  set limits [read_text $limits_file]
   if {![regexp {\ntop_layer\s*=\s*"([^"]+)"} $limits -> top_layer]
       || ![regexp {\ntop_supply_layer\s*=\s*"([^"]+)"} $limits -> top_supply_layer]} {
     error "no routing layers in the limits"

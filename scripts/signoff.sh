@@ -4,11 +4,25 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
-# Take the core period of release 1.1 and its ECO
-export LEVEL_DESIGN=design.json
-build=build/roach_ploc
+level=${LEVEL:-roach_ploc}
+
+# Take the level's core period from its design description
+case $level in
+  roach_ploc)
+    export LEVEL_DESIGN=design.json
+    out=build/signoff_own
+    ;;
+  roach_ploc_1g25)
+    export LEVEL_DESIGN=designs/roach_ploc_1g25.json
+    out=build/signoff_own_1g25
+    ;;
+  *)
+    echo "Unknown level $level" >&2
+    exit 2
+    ;;
+esac
+build=build/$level
 final=$build/final
-out=build/signoff_own
 mkdir -p "$out"
 passed=0
 failed=0
@@ -38,8 +52,8 @@ check() {
 }
 
 # Run the sign-off command on every check
-echo "Running signoff run signoff/roach_ploc.toml"
-signoff run signoff/roach_ploc.toml -j "$threads" ${SIGNOFF_ARGS:-} > "$out/signoff.log" 2>&1
+echo "Running signoff run signoff/$level.toml"
+signoff run "signoff/$level.toml" -j "$threads" ${SIGNOFF_ARGS:-} > "$out/signoff.log" 2>&1
 signoff_status=$?
 tail -n 60 "$out/signoff.log"
 verdict=$(tail -n 1 "$out/signoff.log")
@@ -49,20 +63,23 @@ case "$verdict" in
 esac
 
 # Run the project's own checks on the final layout
-check floorplan env CHECK_DB=$final/roach_ploc.odb SCAN_CHAINS=10 \
+check floorplan env CHECK_DB=$final/roach_ploc.odb CHECK_LIMITS=signoff/$level.limits.toml SCAN_CHAINS=10 \
   openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
 check vt_mix env CHECK_DB=$final/roach_ploc.odb VT_REPORT=$out/vt_final.rpt \
   openroad -no_init -exit -threads 4 scripts/vt_report.tcl
 check scan_shift bash scripts/scan_shift_sim $final/roach_ploc.v $build/scan_chains.txt $out/scan_shift
-check reset_simulation bash scripts/reset_sim -netlist $final/roach_ploc.v -out $out/reset_sim
-check views env VIEWS_DIR=$build/views CHECK_DB=$final/roach_ploc.odb \
+check reset_simulation bash scripts/reset_sim -design "$LEVEL_DESIGN" -netlist $final/roach_ploc.v -out $out/reset_sim
+check views env VIEWS_DIR=$build/views CHECK_DB=$final/roach_ploc.odb CHECK_LIMITS=signoff/$level.limits.toml \
   openroad -no_init -exit -threads 4 scripts/check_views.tcl
-check views_faults make --no-print-directory check-views-faults THREADS="$threads"
-check timing make --no-print-directory check-timing THREADS="$threads"
-check timing_faults make --no-print-directory check-timing-faults THREADS="$threads"
+check views_faults make --no-print-directory LEVEL="$level" check-views-faults THREADS="$threads"
+check timing make --no-print-directory LEVEL="$level" check-timing THREADS="$threads"
+check timing_faults make --no-print-directory LEVEL="$level" check-timing-faults THREADS="$threads"
 check scan_enable env CHECK_DB=$final/roach_ploc.odb CHECK_SPEF=$build/views/roach_ploc.spef \
   openroad -no_init -exit -threads 4 scripts/check_scan_enable.tcl
-check scan_enable_fault make --no-print-directory check-scan-enable-fault THREADS="$threads"
+if [ "$level" = roach_ploc_1g25 ]; then
+  check abstract python3 eco/lef_compare.py build/roach_ploc_eco/views/roach_ploc.lef $build/views/roach_ploc.lef
+fi
+check scan_enable_fault make --no-print-directory LEVEL="$level" check-scan-enable-fault THREADS="$threads"
 
 if [ "$failed" -ne 0 ]; then
   echo "Failed: ${names[*]}"
