@@ -7,7 +7,8 @@ against the requirements before design work began, and rows 13 to 16 from a seco
 faults in the plan that showed while the RTL was written and first synthesized, and row 19 one that showed when the
 outline joined the limits. Rows 20 to 26 come from reading release 1.0 as the GPU top's integrator would, rows
 27 to 30 from reading the plan of the release 1.2 ECO against the interface specification and the RTL, and rows 31
-to 33 from reading the plan of the 1.25 GHz grade against the released RTL, testbench, constraints and flow. The design
+to 33 from reading the plan of the 1.25 GHz grade against the released RTL, testbench, constraints and flow, and row
+34 from reading the plan of release 2.0's RTL against the pass bound and the window. The design
 plan and the interface specification carry every fix, and the last two columns name the run or check that covers it
 and what has been run.
 
@@ -370,3 +371,18 @@ and goal rows below.
        trial synthesis at 800 ps
      - Run 017: synthesized netlist, floorplan and placed databases of release 1.1 byte for byte as run 016's;
        ``sdc`` passes with ``max_delays_ns`` 0.889 and 0.8; the 800 ps netlist mapped to a 410 ps target.
+   * - 34
+     - The plan grew the arriving cluster's delay line and the pair detector's alignment with the fifth distance
+       stage. A register in the pair detector's decision makes L = 24: ``small.mem`` build 3 (8 leaves, 6 passes)
+       takes 181 cycles against its bound of 177, 10 of the 12 locked runs fail, and the workload's excess is +91
+       cycles. A separate stage on the cluster's path after the history misaligns each cluster from its distances,
+       and record 0 of the first 2-leaf build is wrong.
+     - medium
+     - The fifth stage is a register rank in each distance unit, at the merged boxes, with the array's ``STAGES`` at
+       5, which moves the cluster, valid and last taps with it. The running minimum, pair detector and compactor are
+       unchanged (plan, section Release 2.0 RTL).
+     - The locked bench's twelve runs at 800 ps and 889 ps on release 2.0's RTL in ``scripts/bench_periods.sh``, with
+       each run's smallest build margin (``scripts/build_margins.py``), and the workload's figures in sign-off
+     - Run 018: all twelve runs pass at both periods; the smallest margin is 2 cycles in every run without stalls (a
+       2-leaf build takes 31 of its 33), the workload takes 11,014 cycles with an excess of -24, and
+       ``workload_build_ns`` is 8,811 at 800 ps.

@@ -1322,6 +1322,53 @@ The RTL of release 2.0 therefore starts from these changes, each taken from the 
   59 ps before their launching registers.
 * The hold-off after a core reset grows to 54 cycles.
 
+Release 2.0 RTL
+---------------
+
+Release 2.0's RTL is a revision of its own. The modules that change are whole files in ``rtl_1g25/``, the others
+come from ``rtl/``, and ``designs/roach_ploc_1g25.json`` lists the set. Release 1.1's ``rtl/`` is unchanged, so that
+one checkout builds releases 1.1, 1.2 and 2.0. The function is release 1.2's, and the top keeps ``core_reset``,
+``status_next``, ``status_load``, ``build_finished`` and ``root_delivered`` with the same meaning.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Change
+   * - ``roach_ploc``
+     - Holds off 54 cycles after a core reset
+   * - ``build_controller``
+     - Release 1.2's state rule: ``build_finished`` and ``root_delivered`` read as drain
+   * - ``leaf_loader``
+     - The clock gate opens on the registered ``leaf_tready``, and the write register loads in every open cycle.
+       ``leaf_tvalid`` selects only the write valid, the beat counter and the build's state registers.
+   * - ``node_drain``
+     - Every register that ``node_tready`` steers has its next value computed for both values of the input, which
+       selects last through one AND-OR gate a bit
+   * - ``distance_unit``
+     - Five register ranks: merged boxes, extents, each product's carry-save rows, the three products compressed to
+       two vectors, and the distance after one 34-bit addition
+   * - ``distance_array``
+     - ``STAGES`` is 5, which moves the taps of the arriving cluster, its valid and its last with the distances
+
+The fifth rank is the one cycle of list-to-list latency (section Latency). It stands at the merged boxes, so the
+extent stage holds only the subtraction and the clamp, and the arriving cluster's fan-out to the five units ends in
+the first rank. The running minimum, pair detector and compactor are unchanged, since a register there makes L = 24
+or misaligns the window with its distances. The distance array grows by 68 flops a unit less the 28 of the resolved
+products, and synthesis at 800 ps gives 6,544 flops against release 1.2's 6,110 (run 018).
+
+Synthesis takes every input of the logic as arriving at the clock edge, so it folded ``node_tready`` into the drain's
+load logic twice over. A multiplexer with a hold input became a register enable, which put ``node_tready`` two gates
+ahead of a 148-load fan-out, and ABC shared the logic of both data inputs. The drain therefore writes its last select
+as AND-OR gates on nets marked ``late_select``, and the synthesis script maps the gates that drive such nets in an ABC
+run of their own. With no marked net, as in release 1.1, the script runs the single mapping as before.
+
+None of the changes moves a cycle of the load tail or the drain head. The smallest margin of a build to its own
+bound is 2 cycles in every run without stalls (4 in ``back_to_back``), at both periods, and a 2-leaf build takes 31
+cycles of its 33. The random runs stall both streams and reach the bound itself once, within their 8 cycles of
+allowance. The workload takes 11,014 cycles against a bound of 11,038 (run 018).
+
 Throughput
 ==========
 
@@ -1336,29 +1383,39 @@ defined in the interface specification, section Throughput figures. They are hel
    build_cycles - pass_clusters - passes * (2 * window_radius + 13) - 8 * builds <= 0
 
 The bound allows the specification's 2R+13 cycles of latency for each pass, and eight cycles for each build to cover
-the load tail and the drain head. The design needs one cycle less for each pass. The bench also fails any single
+the load tail and the drain head. Releases 1.0 to 1.2 need one cycle less for each pass, and release 2.0 takes the
+2R+13 cycles exactly. The bench also fails any single
 build over its own share of the bound, with eight cycles of slack in the runs that stall the streams at random. A
 2-leaf build, for example, takes one pass of 2 + 2R + 12 cycles and may take 2 + 2R + 13 + 8 cycles in all (33 at
 R = 5). Sign-off holds the workload's figure as the goal ``pass_bound_excess_cycles``.
 
-At R = 5 the workload run on the RTL prints these figures.
+At R = 5 the workload run on the RTL prints these figures (release 2.0 from run 018).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30
+   :widths: 40 30 30
 
    * - Figure
-     - Workload run
+     - Releases 1.0 to 1.2
+     - Release 2.0
    * - ``build_cycles``
      - 10,899
+     - 11,014
    * - ``pass_clusters``
+     - 8,329
      - 8,329
    * - ``passes``
      - 115
+     - 115
    * - ``builds``
+     - 8
      - 8
    * - Left side of the bound
      - -139
+     - -24
+   * - Workload build time at the grade's clock
+     - 9,689 ns at 889 ps
+     - 8,811 ns at 800 ps
 
 Verification
 ============

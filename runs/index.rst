@@ -173,3 +173,12 @@ SIGNOFF_ARGS=--record``, and the sign-off command's ``record`` check compares la
      - 0
      - n/a
      - 7,712
+   * - `018 <018_release_2_0_rtl.rst>`_
+     - f31fe81
+     - release 2.0 RTL: bench at 889 and 800 ps, two placed trials at 800 ps, RTL frozen, clock trees built
+     - +11.6 (800 ps, after the clock trees; -31.0 placed)
+     - 0
+     - +9.2 (FF)
+     - 0 (estimate)
+     - n/a
+     - 7,881
