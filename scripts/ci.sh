@@ -66,6 +66,7 @@ step eco_bench bash scripts/eco_bench.sh build/ci/eco_bench
 
 # Run the testbench at both core periods
 step bench_periods bash scripts/bench_periods.sh build/ci/bench_periods
+step status_fields bash scripts/status_fields_check.sh build/ci/status_fields
 
 # Run release 1.1's flow through placement and its checks, and the 1.25 GHz level through global placement with
 # its early sign-off, side by side
