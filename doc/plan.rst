@@ -1520,3 +1520,14 @@ after the last ``pass_done`` when every valid bit is 0, the counters load only o
 ``build_begin`` (which is 1 only while the gate is open), and the data registers that the extra edges reload are read
 only under those valid bits. The mutant therefore clocks about 250 flops while the core is idle and changes nothing
 else, so it is listed and has no test.
+
+Release 2.0 runs the same locked bench. ``scripts/bench_periods.sh`` runs its twelve runs at 889 ps and 800 ps, where
+every run must pass, and prints each run's smallest margin of a build to its own bound (``scripts/build_margins.py``).
+``scripts/eco_bench.sh`` runs the per-cycle status word check on it at both periods. The sign-off command's coverage
+and mutants run on the 1.25 GHz level in CI. Its control draw leaves two survivors. One is the compactor gate's enable
+held on, as above. The other inverts the final-pass condition of ``status_passes``, so that ``passes`` shows the
+running pass count while a build's passes run, which no run of the locked bench reads. A wrapper beside the bench
+(``tests/status_fields/status_fields_check_tb.sv``) therefore checks in every core cycle that ``leaves`` and
+``passes`` of the next status word change only on the edge on which a build's last pass ends, or on a core reset, as
+the interface specification states. ``scripts/status_fields_check.sh`` runs it on release 2.0's RTL, where it must
+pass, and on a copy with that mutant, where it must fail at the check in every run (run 018).

@@ -73,9 +73,18 @@ The margins are the same at both periods. The workload takes 11,014 cycles again
 ``pass_bound_excess_cycles`` is -24 and ``workload_build_ns`` is 11,014 x 0.8 = 8,811 against 8,831 (release 1.2:
 10,899 cycles, -139, 9,689 ns at 889 ps). The hold-off trials print 54 cycles at 800 ps and pass.
 
-Coverage reaches 100% of 403 lines and 99.4% of 170 branches, and 30 of 30 mutants are caught (19 of 20 of the
-control set), with one proved equivalent: ``core_reset`` held at 1 in the compactor gate's enable only clocks the
-idle compactor, which release 1.1 shows too. The four-state reset simulation passes at 800 ps.
+On the frozen RTL the sign-off command's coverage reaches 100% of 402 lines and 99.4% of 168 branches (the one
+branch left is release 1.1's, in the ring register). All 30 mutants of the full draw are caught, with one proved
+equivalent and one set aside by rule. The control draw catches 18 of 20 (90%), and two survive:
+
+* ``core_reset`` held at 1 in the compactor gate's enable, which only clocks the idle compactor, as in release 1.1
+  (plan, section Verification).
+* The final-pass condition of ``status_passes`` inverted, so that ``passes`` shows the running pass count while a
+  build's passes run. No locked run reads ``passes`` then. The status field check beside the bench
+  (``scripts/status_fields_check.sh``) catches it in each of its four runs, with ``status fields check: leaves 0 to
+  2 and passes 0 to 1 on an edge with no last pass ending and no core reset``, and passes on release 2.0's RTL.
+
+The four-state reset simulation passes at 800 ps.
 
 Trials
 ======
@@ -220,5 +229,4 @@ What was not run
 ================
 
 Routing, extraction, recovery, the views and sign-off of this database are in the next run. The coverage and mutant
-figures come from ``signoff run --only lock,design,bench,coverage,mutants`` on the uncommitted RTL of trial B, which
-equals f31fe81 in ``rtl_1g25/``.
+figures come from ``signoff run --only lock,design,bench,coverage,mutants`` on ``rtl_1g25/`` as committed in f31fe81.

@@ -37,20 +37,20 @@ timed scan enable tree (run 013, commit ee7ba1f).
 | 1.1 | ee7ba1f | 013 | SIGNOFF PASS, 11 of 11 checks of the sign-off script | Monitor corridor and landing, 6 ps internal hold, spare cells, shift-mode timing and models, compact abstract, scan enable timing |
 | 1.2 | 40bfec7 | 016 | SIGNOFF PASS on release 1.1 and on the ECO, 11 of 11 and 15 of 15 checks of the sign-off scripts | Metal-only ECO: `state` reads drain until a build is delivered and counted |
 
-Each release builds from its own commit with `make signoff`. The commits after 40bfec7 add the groundwork of release
-2.0 below. From them release 1.1 synthesizes and places byte for byte as from 40bfec7 (run 017), and the changed
-testbench passes on both releases with the same figures, but the later stages and the full sign-off have not been
-rerun there.
+Each release builds from its own commit with `make signoff`. From the commits after 40bfec7, `make signoff` builds
+and signs off releases 1.1, 1.2 and 2.0 in one release run (`scripts/release.sh`). Release 1.1 synthesizes and places
+byte for byte as from 40bfec7 at commit 4ccdb91 (runs 017 and 018), but its later stages and the full release run
+have not been rerun from these commits.
 
-Release 2.0, the 1.25 GHz speed grade, is in progress: the same function, outline and pins closed at 800 ps at SS
-(level `roach_ploc_1g25`, plan section Release 2.0 speed grade). Closed so far: the locked limits of the level, its
-sign-off configuration on release 1.2's patched RTL for now, one core period per level taken from its design
-description, a testbench that holds at any period and checks the core's hold-off, and a trial at 800 ps (run 017,
-commits 55c7bdd and 404ccbf). The trial misses by 111.9 ps after placement and 84.0 ps after the clock trees, almost
-all of it on the `node_tready` and `leaf_tvalid` port paths, and the plan lists the RTL changes taken from it. Open:
-the testbench is to be locked from commit 789f374 on (its `tb/`, `eco/tb.patch` and `tests/cases/`), then the RTL of
-release 2.0 and its layout. At 800 ps release 1.2's RTL fails the `core_reset` run on its 48-cycle hold-off, which
-`signoff/pending` lists for `roach_ploc_1g25` until release 2.0's RTL brings 54 cycles.
+Release 2.0, the 1.25 GHz speed grade, is in progress: release 1.2's function with the same outline and pins,
+closed at 800 ps at SS (level `roach_ploc_1g25`, plan sections Release 2.0 speed grade and Release 2.0 RTL). Its RTL
+is frozen at commit f31fe81: the changed modules are in `rtl_1g25/`, the rest come from `rtl/`, and release 1.1's
+`rtl/` is unchanged. It holds off 54 cycles after a core reset, folds in release 1.2's state rule, takes `leaf_tvalid`
+and `node_tready` only as last selects, and spends the one cycle of latency the specification allows on a fifth
+distance stage (L = 23). The locked testbench passes all twelve runs at 800 ps and 889 ps, with every build at least
+2 cycles inside its bound where no stream stalls and the workload at 11,014 cycles (`workload_build_ns` 8,811 against
+8,831), and it placed at -31.0 ps and closed after the clock trees at +11.6 ps (run 018). Open: routing, the timing
+ECO, leakage recovery to the Vt mix, the views, sign-off of the level and the release run.
 
 ## Targets and results
 
@@ -136,18 +136,20 @@ metal-only ECO scripts on release 1.1's final database, the ECO's own sign-off c
 (`signoff/roach_ploc_eco.toml`) and views, and design review rows 27 to 30. Releases 1.0 (run 011), 1.1 (run 013)
 and 1.2 (run 016) passed the sign-off command and every check of the project's own from an empty build folder.
 For release 2.0: the limits of `roach_ploc_1g25`, its configuration and design description, the core period taken
-from each level's description, the testbench at any period with its hold-off trials, the 800 ps trial (run 017) and
-design review rows 31 to 33.
+from each level's description, the testbench at any period with its hold-off trials, the 800 ps trial (run 017),
+design review rows 31 to 34, and release 2.0's RTL (frozen at f31fe81) with its function checks: the locked bench at
+both periods, the per-cycle status word check, the status field check that kills the one non-equivalent surviving
+mutant, coverage and mutants of the level in CI, and the four-state reset simulation at 800 ps (run 018).
 
 Open:
 
-- Release 2.0: the RTL changes that the plan takes from run 017, then placement at 800 ps within about 5%, the
-  layout, recovery to the Vt mix (synthesis at 800 ps maps 31.3% of the cells to SLVT) and sign-off. The level's
-  `core_reset` run fails at 800 ps on release 1.2's 48-cycle hold-off and is listed in `signoff/pending`. The
-  trial's global route repair did not converge and was stopped; hold at the ports, the `shift` mode and FF setup
-  were not read at 800 ps.
+- Release 2.0: the layout from global routing on, the timing ECO, recovery to the Vt mix (synthesis at 800 ps
+  maps 33.6% of the cells to SLVT), the views, the level's sign-off and the project's checks on its layout, and the
+  release run of all three releases. Placed and clock-tree timing rests on placement parasitics.
 - The hold-off trials see an early status word only through the RTL's crossing latency, and a core that raised the
   short-build event one cycle late would fail them with the same message. The bench now requires `+period_ns`.
+- Release 2.0's mutant survivor in the control draw, `status_passes` loaded on every cycle but the final pass, is
+  caught only by the status field check beside the locked bench, not by the bench's own runs.
 - The clock tree stays on LVT. Only the whole tree was tried on RVT, and moving part of it was not tried.
 - The leakage floor is set by the critical paths. Moving it needs more slack on them, for example upsizing RVT gates
   in place of SLVT ones, which changes footprints and routing, or a synthesis that maps the critical cones for RVT.
@@ -187,9 +189,9 @@ from `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`) and never copied.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and case checks, SRAM model test, four-state reset simulation at 889 ps and 800 ps and its fault case, the release 1.2 patches, `scripts/eco_bench.sh` and `scripts/bench_periods.sh`, the flow through placement with the floorplan check and its fault cases, the scan shift simulation and its fault cases, the Vt mix check and its fault case, `signoff --early` on the placed database, `signoff --only lock,design,bench,coverage,mutants` on release 1.1's configuration and `signoff --only lock,design,bench` on the ECO's and on the 1.25 GHz level's |
+| `make ci` | The test command: model and case checks, SRAM model test, four-state reset simulation at 889 ps and 800 ps and its fault case, the release 1.2 patches, `scripts/eco_bench.sh`, `scripts/bench_periods.sh` and `scripts/status_fields_check.sh`, release 1.1's flow through placement with the floorplan check and its fault cases, the scan shift simulation and its fault cases, the Vt mix check and its fault case, `signoff --early` on the placed database, the 1.25 GHz level through global placement with `signoff --early` on it (`make LEVEL=roach_ploc_1g25 early-global`), `signoff --only lock,design,bench,coverage` on release 1.1's configuration, `--only lock,design,bench` on the ECO's and `--only lock,design,bench,coverage,mutants` on the 1.25 GHz level's; release 1.1's mutants run in the release run |
 | `make ... LEVEL=roach_ploc_1g25` | Any flow stage for the 1.25 GHz level, under `build/roach_ploc_1g25/`, at the period of `designs/roach_ploc_1g25.json`; the default level is `roach_ploc` (`design.json`, 889 ps) |
-| `make bench-periods` | The release 1.2 testbench at 889 ps and 800 ps: every run, the printed slot, builds, trials and hold-off against their expected values, the hold-off trials on the 48-cycle RTL and a 54-cycle copy, the status sweep on release 1.1's RTL and the mutants, and the copies with a broken rule of the bench's arithmetic |
+| `make bench-periods` | The release 1.2 testbench at 889 ps and 800 ps: every run on release 1.2 and on release 2.0 (with each run's smallest build margin), the printed slot, builds, trials and hold-off against their expected values, the hold-off trials on the 48-cycle RTL and a 54-cycle copy, the status sweep on release 1.1's RTL and the mutants, and the copies with a broken rule of the bench's arithmetic |
 | `make paths`, `make paths-cts` | The worst setup endpoints at SS of the placed or clock tree database, with each port group and the SRAM paths, grouped by unit and cause (`reports/paths_*_groups.rpt`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make recover`, `make finish` | One flow stage each, restarting from the previous stage's database under `build/roach_ploc/`; a stage reruns when the content of its inputs changes, and logs its wall time and peak memory in `logs/stage_times.txt`. `place` adds the spare cells after global placement. `groute` routes globally, repairs setup and hold on the estimated wires and counts its hold buffers (`reports/route_global.rpt`); `route` routes in detail. `eco` extracts the routed wires in a session of its own and repairs slew, setup and hold on them by moving cells between RVT, LVT and SLVT, which changes no wire. `recover` moves cells to a slower Vt where timing allows, writes `reports/recover.rpt` and `reports/recover_stays.rpt` (why each LVT and SLVT cell stays), and writes the Vt counts and TT leakage before and after (`reports/vt_eco.rpt`, `reports/vt_recover.rpt`) |
 | `make views` | The hand-off views in `build/roach_ploc/views/`: `roach_ploc.gds`, the abstract `roach_ploc.lef`, the netlist `roach_ploc.v`, `roach_ploc.spef`, the standalone `roach_ploc.func.sdc` and `roach_ploc.shift.sdc`, and the Liberty models `roach_ploc_ss.lib`, `roach_ploc_ff.lib`, `roach_ploc_shift_ss.lib` and `roach_ploc_shift_ff.lib`, each corner and mode written in a session of its own |
@@ -204,16 +206,18 @@ from `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`) and never copied.
 | `make eco-sources`, `make eco-synth` | Release 1.2's patched RTL and testbench in `build/roach_ploc_eco/src/`, and its synthesis by the frozen script |
 | `make eco-layout` | The metal-only ECO on release 1.1's final database, into `build/roach_ploc_eco/`: netlist edit on spares (`eco/eco.tcl`), routing of the changed nets with every other net held (`eco/eco_route.tcl`), their wiring steps (`eco/eco_splice.py`), and the ECO database, wired on the edited release 1.1 database, with its netlist, GDS and the held-layer and spacing checks (`eco/eco_finish.tcl`); it lists the changed nets, the spares and each net's layers and length before and after |
 | `make eco-views`, `make eco-paths` | The ECO layout's hand-off views, with its abstract compared to release 1.1's; the slack through every rerouted net on both layouts |
-| `bash scripts/eco_bench.sh` | The patched bench and the per-cycle status word check on the patched RTL, on release 1.1's RTL and on the two one-term mutants |
-| `make signoff` | Rebuilds release 1.1 to GDS and the views, then the release 1.2 ECO and its views, and runs the sign-off command on both configurations and the project's own checks on both layouts: floorplan, Vt mix, scan shift and reset simulation, views, timing and scan enable, each fault set included, and on release 1.2 also the abstract comparison, the status checks and the changed paths (`scripts/signoff.sh`, `scripts/signoff_eco.sh`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); run it from an empty build folder for a release |
+| `bash scripts/eco_bench.sh` | The patched bench and the per-cycle status word check on the patched RTL and on release 2.0's RTL at both periods, on release 1.1's RTL and on the two one-term mutants |
+| `bash scripts/status_fields_check.sh DIR` | The status field check beside the locked bench on release 2.0's RTL, and on the mutant that loads `passes` during a build, which must fail |
+| `make signoff` | The release run (`scripts/release.sh`): rebuilds release 1.1 and release 2.0 side by side to GDS and the views, then the release 1.2 ECO and its views, and runs the sign-off command on all three configurations and the project's own checks on each layout: floorplan, Vt mix, scan shift and reset simulation, views, timing and scan enable, each fault set included, on release 1.2 also the abstract comparison with release 1.1's, the status checks and the changed paths, and on release 2.0 the abstract comparison with release 1.2's (`scripts/signoff.sh` with `LEVEL=`, `scripts/signoff_eco.sh`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); run it from an empty build folder for a release |
 | `signoff run signoff/roach_ploc.toml --only bench` | The testbench's eleven runs on the RTL; `signoff/roach_ploc_eco.toml` runs the twelve of the patched bench after `make eco-sources` |
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | The SystemVerilog, one module per file, top `roach_ploc` |
+| `rtl/` | The SystemVerilog of releases 1.0 to 1.2, one module per file, top `roach_ploc` |
+| `rtl_1g25/` | Release 2.0's changed modules, whole files; the others come from `rtl/` |
 | `tb/` | The testbench and the project's SRAM model |
 | `model/` | The reference model and its test |
-| `tests/` | Generated cases (`tests/cases/`, with their generator), the SRAM model test, the fault cases of the floorplan, Vt mix, reset, scan shift and views checks, and the testbench's own (`tests/bench_faults/`, with a 54-cycle hold-off copy of the RTL that is not a fault) |
+| `tests/` | Generated cases (`tests/cases/`, with their generator), the SRAM model test, the status field check and its mutant (`tests/status_fields/`), the fault cases of the floorplan, Vt mix, reset, scan shift and views checks, and the testbench's own (`tests/bench_faults/`, with a 54-cycle hold-off copy of the RTL that is not a fault) |
 | `designs/` | The design description of the 1.25 GHz level |
 | `constraints/` | The SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one for each stage |
