@@ -6,7 +6,8 @@ LEVEL ?= roach_ploc
 THREADS ?= 8
 BUILD ?= build/$(LEVEL)
 FLOW_HOME ?= /opt/orfs/flow
-NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+# The netlist is set, not defaulted, since a make of another level started from this one inherits it exported.
+NETLIST := $(BUILD)/synth/$(DESIGN).v
 FUNC_SDC ?= constraints/$(DESIGN).func.sdc
 # Outline frozen with the RTL at commit 6f2c093: a 2:1 die, long side east-west, around a core of 53% of the
 # scan-inserted cells (7,138 um2) plus the SRAM footprints (8,427 um2)
