@@ -53,6 +53,11 @@ signoff run signoff/roach_ploc_1g25.toml --only lock,design,bench,coverage,mutan
   --out build/signoff/ci_1g25_function > "$out/signoff_1g25_function.log" 2>&1 &
 fast_function_job=$!
 
+# Start the 1.25 GHz level's flow through global placement, with its early sign-off
+echo "Starting the 1.25 GHz level's flow through global placement"
+make --no-print-directory LEVEL=roach_ploc_1g25 early-global THREADS=4 > "$out/flow_1g25.log" 2>&1 &
+fast_flow_job=$!
+
 # Check the model, the cases and the SRAM model
 step model_test python3 model/test_model.py
 step cases_current python3 tests/cases/generate_cases.py --check
@@ -68,11 +73,7 @@ step eco_bench bash scripts/eco_bench.sh build/ci/eco_bench
 step bench_periods bash scripts/bench_periods.sh build/ci/bench_periods
 step status_fields bash scripts/status_fields_check.sh build/ci/status_fields
 
-# Run release 1.1's flow through placement and its checks, and the 1.25 GHz level through global placement with
-# its early sign-off, side by side
-echo "Starting the 1.25 GHz level's flow through global placement"
-make --no-print-directory LEVEL=roach_ploc_1g25 early-global THREADS=4 > "$out/flow_1g25.log" 2>&1 &
-fast_flow_job=$!
+# Run release 1.1's flow through placement and its checks
 step flow make ci-flow THREADS="$threads"
 wait $fast_flow_job
 fast_flow_status=$?
