@@ -28,6 +28,11 @@ LEVEL_DESIGN.roach_ploc_1g25 := designs/roach_ploc_1g25.json
 LEVEL_RTL_FILES.roach_ploc_1g25 := $(sort $(wildcard rtl/*.sv rtl_1g25/*.sv))
 LEVEL_DESIGN := $(LEVEL_DESIGN.$(LEVEL))
 LEVEL_RTL_FILES := $(LEVEL_RTL_FILES.$(LEVEL))
+
+# Hold to reach at the SRAM inputs when the clock trees are built, in ps on placement wires
+BANK_HOLD_MARGIN.roach_ploc := 0
+BANK_HOLD_MARGIN.roach_ploc_1g25 := 25
+BANK_HOLD_MARGIN := $(BANK_HOLD_MARGIN.$(LEVEL))
 ifeq ($(LEVEL_DESIGN),)
 $(error No design description for the level $(LEVEL))
 endif
@@ -41,7 +46,7 @@ LEVEL_RTL := $(LEVEL_DESIGN) $(LEVEL_RTL_FILES)
 SDC := $(sort $(wildcard constraints/*.sdc)) constraints/core_period.tcl $(LEVEL_DESIGN)
 
 # Tool environment
-export THREADS FLOW_HOME NETLIST FUNC_SDC DIE_WIDTH DIE_HEIGHT SCAN_CHAINS LEVEL_DESIGN
+export THREADS FLOW_HOME NETLIST FUNC_SDC DIE_WIDTH DIE_HEIGHT SCAN_CHAINS LEVEL_DESIGN BANK_HOLD_MARGIN
 export CHECK_LIMITS := signoff/$(LEVEL).limits.toml
 export FLOW_DIR := $(CURDIR)/flow
 export RESULTS_DIR := $(BUILD)
@@ -86,7 +91,7 @@ $(STAMPS)/place.hash: FORCE
 	$(call stamp,flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl $(SDC) $(FUNC_SDC),$(FUNC_SDC) $(THREADS))
 
 $(STAMPS)/cts.hash: FORCE
-	$(call stamp,flow/cts.tcl $(SDC),$(FUNC_SDC) $(THREADS))
+	$(call stamp,flow/cts.tcl $(SDC),$(FUNC_SDC) $(THREADS) $(BANK_HOLD_MARGIN))
 
 $(STAMPS)/groute.hash: FORCE
 	$(call stamp,flow/groute.tcl $(SDC),$(FUNC_SDC) $(THREADS))

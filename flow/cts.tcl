@@ -270,7 +270,9 @@ dict for {island pair} $islands {
 # Move each feed buffer up the tree until hold is met at the banks' inputs
 # The banks need 55 ps of hold with their derate, against about 36 ps of clock-to-output from a
 # channel register at FF, so they must be clocked about 30 ps ahead of their channel. Their inputs
-# have several hundred picoseconds of setup to spare.
+# have several hundred picoseconds of setup to spare. The level sets the hold to reach here on placement
+# wires (BANK_HOLD_MARGIN, ps): at 800 ps the list A banks lost 15 ps of it to the extracted wires.
+set bank_hold_margin [expr {[info exists ::env(BANK_HOLD_MARGIN)] ? $::env(BANK_HOLD_MARGIN) : 0}]
 estimate_parasitics -placement
 dict for {island entry} $islands {
   lassign $entry pair registers feed_buffer
@@ -278,7 +280,8 @@ dict for {island entry} $islands {
   while {1} {
     set slack [tcl::mathfunc::min {*}[lmap bank $pair {bank_hold_slack $bank}]]
     set driver [[$input getNet] getFirstOutput]
-    if {$slack >= 0 || $driver eq "NULL" || ![get_property [get_cells [[$driver getInst] getName]] is_buffer]} {
+    if {$slack >= $bank_hold_margin || $driver eq "NULL"
+        || ![get_property [get_cells [[$driver getInst] getName]] is_buffer]} {
       break
     }
     set upper [[[$driver getInst] findITerm A] getNet]
