@@ -150,7 +150,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.hash $(BUILD)/route.odb
 $(BUILD)/recover.odb: $(STAMPS)/recover.hash $(BUILD)/eco.odb
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call timed,recover) $(OPENROAD) -log $(LOGS)/recover.log flow/recover.tcl
-	CHECK_DB=$(BUILD)/eco.odb VT_REPORT=$(REPORTS)/vt_eco.rpt \
+	CHECK_DB=$(BUILD)/eco.odb VT_REPORT=$(REPORTS)/vt_eco.rpt VT_JUDGE=off \
 	  $(OPENROAD) -log $(LOGS)/vt_eco.log scripts/vt_report.tcl
 	CHECK_DB=$(BUILD)/recover.odb VT_REPORT=$(REPORTS)/vt_recover.rpt \
 	  $(OPENROAD) -log $(LOGS)/vt_recover.log scripts/vt_report.tcl
