@@ -39,6 +39,37 @@ The pins, the outline, the power grid and the clock tree that the top was built 
 1.2, and a top placed with release 1.1 takes release 1.2 by swapping the views and timing again with the new Liberty
 and SPEF (run 016).
 
+Release 2.0 (1.25 GHz grade)
+-----------------------------
+
+Release 2.0 is the same block for a part that clocks its ray-tracing clusters at 1.25 GHz. It has release 1.2's
+function, outline, pins, pin order, keep-out, corridor, landing and supply pins, and its abstract LEF equals
+release 1.2's pin by pin with the same obstructions, so you swap the views and move nothing. It is laid out anew
+(cells, wires and clock tree all differ), and it is not yet signed off in a release run, so take release 1.2 until
+the README lists release 2.0 as released. What changes for the top (run 019 against run 016):
+
+======================================= =================================== ===================================
+Item                                    Release 1.2                         Release 2.0
+======================================= =================================== ===================================
+``core_clk`` in func at SS              889 ps                              800 ps
+Port budgets                            leaf 355 ps, node 445 ps,           the same, counted from the mean
+                                        ring 4.5 ns                         register clock arrival
+Mean ``core_clk`` latency, SS / TT / FF 291.2 / 215.4 / 173.7 ps            297.1 / 219.7 / 177.0 ps
+Port registers from the mean, SS        26.1 ps (window 44.5 ps)            32.1 ps (window 40 ps)
+Hold-off after a core reset             48 cycles                           54 cycles (43.2 ns)
+List-to-list latency at R = 5           22 cycles                           23 cycles
+Workload build time                     9,689 ns (10,899 cycles)            8,811 ns (11,014 cycles)
+Power on the workload run, TT           70.9 mW                             75.9 mW
+Energy of the workload run, TT          1,110 nJ over 15,650 ns             1,100 nJ over 14,490 ns
+Static drop, VDD / VSS                  1.01% / 0.76%                       1.05% / 0.77%
+TT leakage, standard cells              16.9 uW                             34.3 uW
+TT leakage, block with SRAMs            791.0 uW                            808.3 uW
+======================================= =================================== ===================================
+
+The status word, ring map and every handshake are unchanged, and a build takes one cycle more for each pass (the
+interface specification, section Speed grades). Time release 2.0 with its own Liberty and SPEF: its port arcs and
+the latencies above differ from release 1.2's, and the port registers sit up to 32.1 ps from the mean.
+
 Outline and layers
 ==================
 

@@ -1369,6 +1369,17 @@ bound is 2 cycles in every run without stalls (4 in ``back_to_back``), at both p
 cycles of its 33. The random runs stall both streams and reach the bound itself once, within their 8 cycles of
 allowance. The workload takes 11,014 cycles against a bound of 11,038 (run 018).
 
+Release 2.0 layout
+------------------
+
+Release 2.0 uses release 1.1's floorplan, power grid, pins, scan stitching, spares and flow scripts, at 800 ps. One
+setting differs by level: the clock tree stage moves each SRAM island's clock feed up the tree until the banks'
+inputs keep 25 ps of hold on placement wires, where release 1.1 stops at 0. At 800 ps the list A banks stopped at
+14.2 ps and lost 15 ps of it to the extracted wires, below the 6.5 ps that the ECO stage keeps, and their inputs'
+registers and inverters were RVT already. With the margin the banks are clocked 76 to 102 ps ahead of their channel
+registers at SS and keep at least 25 ps on placement wires. The layout closes at +5.0 ps of setup after the leakage
+recovery, with 10.7 ps of internal hold at FF (run 019).
+
 Throughput
 ==========
 

@@ -138,8 +138,9 @@ Synthesis had rebuilt the load enable ahead of the 148-bit fan-out, although the
 Yosys's enable inference took the hold input of ``node_tready ? when_ready : when_stalled`` as a register enable, and
 ABC, which takes every input as early, shared the logic of both values. Trial B writes the last select as AND-OR
 gates on nets marked ``late_select`` and maps those gates in an ABC run of their own (plan, section Release 2.0
-RTL). ``node_tready`` then reaches each bit through its buffers and one AO22. Release 1.1's netlist is unchanged by
-the script (SHA-256 ``c5a2ec43dc16...``, as in run 017).
+RTL). ``node_tready`` then reaches each bit through its buffers and one AO22. With no marked net the script maps as
+before: release 1.1 built at 8 threads from commit b52b85c gives run 017's SHA-256 for ``synth/roach_ploc.v``
+(``c5a2ec43dc16...``), ``floorplan.odb``, ``place_global.odb`` and ``place.odb`` (``73cbaa084c95...``).
 
 Trial B's placed misses are all ``node_tready`` (95 drain registers, 8 node bank address registers), at up to
 -31.0 ps. The path is short but its buffers are not sized yet, since the place stage repairs only slew and load:

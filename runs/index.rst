@@ -182,3 +182,12 @@ SIGNOFF_ARGS=--record``, and the sign-off command's ``record`` check compares la
      - 0 (estimate)
      - n/a
      - 7,881
+   * - `019 <019_release_2_0_layout.rst>`_
+     - 7d1c205
+     - release 2.0 layout at 800 ps: routed, timing ECO, leakage recovery, views; sign-off 29 passed and ``record`` failed until recorded, own checks 10 of 12
+     - +5.0 (800 ps, extracted, propagated clocks)
+     - 0
+     - +5.4 (FF, ``scan_in[0]``)
+     - 0
+     - 0
+     - 7,938

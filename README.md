@@ -39,18 +39,41 @@ timed scan enable tree (run 013, commit ee7ba1f).
 
 Each release builds from its own commit with `make signoff`. From the commits after 40bfec7, `make signoff` builds
 and signs off releases 1.1, 1.2 and 2.0 in one release run (`scripts/release.sh`). Release 1.1 synthesizes and places
-byte for byte as from 40bfec7 at commit 4ccdb91 (runs 017 and 018), but its later stages and the full release run
+byte for byte as from 40bfec7 at commit b52b85c (runs 017 and 018), but its later stages and the full release run
 have not been rerun from these commits.
 
-Release 2.0, the 1.25 GHz speed grade, is in progress: release 1.2's function with the same outline and pins,
-closed at 800 ps at SS (level `roach_ploc_1g25`, plan sections Release 2.0 speed grade and Release 2.0 RTL). Its RTL
-is frozen at commit f31fe81: the changed modules are in `rtl_1g25/`, the rest come from `rtl/`, and release 1.1's
-`rtl/` is unchanged. It holds off 54 cycles after a core reset, folds in release 1.2's state rule, takes `leaf_tvalid`
-and `node_tready` only as last selects, and spends the one cycle of latency the specification allows on a fifth
-distance stage (L = 23). The locked testbench passes all twelve runs at 800 ps and 889 ps, with every build at least
-2 cycles inside its bound where no stream stalls and the workload at 11,014 cycles (`workload_build_ns` 8,811 against
-8,831), and it placed at -31.0 ps and closed after the clock trees at +11.6 ps (run 018). Open: routing, the timing
-ECO, leakage recovery to the Vt mix, the views, sign-off of the level and the release run.
+Release 2.0, the 1.25 GHz speed grade, is laid out but not signed off in a release run, so the GPU top should still
+take release 1.2. It has release 1.2's function with the same outline and pins, closed at 800 ps at SS (level
+`roach_ploc_1g25`, plan sections Release 2.0 speed grade and Release 2.0 RTL). Its RTL is frozen at commit f31fe81:
+the changed modules are in `rtl_1g25/`, the rest come from `rtl/`, and release 1.1's `rtl/` is unchanged. It holds
+off 54 cycles after a core reset, folds in release 1.2's state rule, takes `leaf_tvalid` and `node_tready` only as
+last selects, and spends the one cycle of latency that the specification allows on a fifth distance stage (L = 23).
+The locked testbench passes all twelve runs at 800 ps and 889 ps, with every build at least 2 cycles inside its bound
+where no stream stalls (run 018). Laid out on release 1.1's floorplan from commit 7d1c205 (run 019), it meets setup
+at +5.0 ps and hold at +5.4 ps at SS and FF in both modes, 10.7 ps of internal hold, SLVT 4.3% and RVT 84.3%, and its
+abstract equals release 1.2's pin by pin. The sign-off command passed every check on it but `record`, which then
+got its row with `--record`. The project's views check misses in one item (`lef-cover`, a 21 nm wire stub of
+`node_tdata[17]` in a neighbouring pin's access area, listed in `signoff/pending`).
+
+### Release 2.0 against release 1.2 (run 019 against run 016)
+
+| Figure | Release 1.2 | Release 2.0 |
+|---|---|---|
+| Core clock in func | 889 ps | 800 ps |
+| Setup at SS, func and shift | +5.0 and +648.8 ps | +5.0 and +569.3 ps |
+| Setup at FF, func and shift | +164.1 and +776.4 ps | +137.3 and +690.6 ps |
+| Hold at SS and FF, ports included | +8.7 and +6.4 ps | +25.2 and +5.4 ps |
+| Internal hold at SS and FF | +34.8 and +7.8 ps | +25.2 and +10.7 ps |
+| Cells after synthesis, flops | 55,757, 6,110 | 57,482, 6,544 |
+| Standard-cell area, utilization with the SRAMs | 7,741 um2, 55.4% | 7,938 um2, 56.1% |
+| Power on the workload run, TT | 70.9 mW | 75.9 mW |
+| Static drop, VDD and VSS | 1.01% and 0.76% | 1.05% and 0.77% |
+| SLVT, LVT, RVT | 1.4%, 5.5%, 93.0% | 4.3%, 11.3%, 84.3% |
+| TT leakage: standard cells, block, twelve blocks | 16.9 uW, 791.0 uW, 9.49 mW | 34.3 uW, 808.3 uW, 9.70 mW |
+| `workload_build_ns`, pass bound excess | 9,689 ns, -139 cycles | 8,811 ns, -24 cycles |
+
+The grade costs each block 434 flops, 2.5% of standard-cell area, 5.0 mW on the workload and 17.4 uW of TT
+leakage (60 mW and 0.21 mW over twelve blocks), and builds the workload 9.1% faster.
 
 ## Targets and results
 
@@ -137,15 +160,20 @@ metal-only ECO scripts on release 1.1's final database, the ECO's own sign-off c
 and 1.2 (run 016) passed the sign-off command and every check of the project's own from an empty build folder.
 For release 2.0: the limits of `roach_ploc_1g25`, its configuration and design description, the core period taken
 from each level's description, the testbench at any period with its hold-off trials, the 800 ps trial (run 017),
-design review rows 31 to 34, and release 2.0's RTL (frozen at f31fe81) with its function checks: the locked bench at
+design review rows 31 to 34, release 2.0's RTL (frozen at f31fe81) with its function checks: the locked bench at
 both periods, the per-cycle status word check, the status field check that kills the one non-equivalent surviving
-mutant, coverage and mutants of the level in CI, and the four-state reset simulation at 800 ps (run 018).
+mutant, coverage and mutants of the level in CI, and the four-state reset simulation at 800 ps (run 018), and its
+layout at 800 ps through the views with the sign-off command's checks passing (run 019).
 
 Open:
 
-- Release 2.0: the layout from global routing on, the timing ECO, recovery to the Vt mix (synthesis at 800 ps
-  maps 33.6% of the cells to SLVT), the views, the level's sign-off and the project's checks on its layout, and the
-  release run of all three releases. Placed and clock-tree timing rests on placement parasitics.
+- Release 2.0: the release run of all three releases (`make signoff` from an empty build folder), which has not
+  run; release 1.1 was rebuilt from these commits only through placement. The views check's `lef-cover` item fails
+  on the `node_tdata[17]` stub in the east pin margin (run 019). Run 019's `frozen` check and abstract comparison
+  read release 1.1's final database and release 1.2's abstract from run 016, copied into the build folder.
+- Release 2.0's leakage recovery gave back every round from the 35 ps threshold on, because three distance-array
+  registers had drifted to 4.4 ps through swaps off their worst paths, and only the one-cell-at-a-time pass moved
+  cells after that (run 019).
 - The hold-off trials see an early status word only through the RTL's crossing latency, and a core that raised the
   short-build event one cycle late would fail them with the same message. The bench now requires `+period_ns`.
 - Release 2.0's mutant survivor in the control draw, `status_passes` loaded on every cycle but the final pass, is
