@@ -154,8 +154,9 @@ layout. The ``frozen`` check and the abstract comparison read release 1.1's fina
 abstract LEF from run 016 (commit 40bfec7), copied into ``build/`` since this checkout had not built them.
 
 The sign-off command passed 29 checks, with ``antenna``, ``rebuilt``, ``levels`` and ``faults`` not applicable, and
-failed ``record`` alone, because ``runs/signoff.csv`` had no row for the level. ``signoff run
-signoff/roach_ploc_1g25.toml --record`` then wrote that row. ``frozen`` keeps ports, pins, pin order and outline
+failed ``record`` alone, because ``runs/signoff.csv`` had no row for the level. A second run, ``signoff run
+signoff/roach_ploc_1g25.toml --record``, wrote that row and gave ``SIGNOFF PASS roach_ploc_1g25: 29 passed; not
+applicable: antenna, rebuilt, levels, faults, record`` with the same figures. ``frozen`` keeps ports, pins, pin order and outline
 against release 1.1, ``equiv`` and ``rtl`` pass against release 2.0's RTL, ``gatesim`` passes 24 of 24, ``drc``
 found no judged marker in its 65 sampled windows, and ``lvs`` traced the GDS to the cells' pins.
 

@@ -51,8 +51,8 @@ last selects, and spends the one cycle of latency that the specification allows 
 The locked testbench passes all twelve runs at 800 ps and 889 ps, with every build at least 2 cycles inside its bound
 where no stream stalls (run 018). Laid out on release 1.1's floorplan from commit 7d1c205 (run 019), it meets setup
 at +5.0 ps and hold at +5.4 ps at SS and FF in both modes, 10.7 ps of internal hold, SLVT 4.3% and RVT 84.3%, and its
-abstract equals release 1.2's pin by pin. The sign-off command passed every check on it but `record`, which then
-got its row with `--record`. The project's views check misses in one item (`lef-cover`, a 21 nm wire stub of
+abstract equals release 1.2's pin by pin. The sign-off command passed every check on it but `record`, and a
+second run with `--record` wrote the level's row in `runs/signoff.csv` and gave `SIGNOFF PASS`. The project's views check misses in one item (`lef-cover`, a 21 nm wire stub of
 `node_tdata[17]` in a neighbouring pin's access area, listed in `signoff/pending`).
 
 ### Release 2.0 against release 1.2 (run 019 against run 016)
