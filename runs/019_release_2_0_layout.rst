@@ -184,9 +184,14 @@ The router took ``node_tdata[17]`` east on the M6 track at y 18.192 um, the trac
 x 248.796 um, inside the pin margin, and jogged up on M5 to its own pin at y 18.512 um. The end of that wire reaches
 21 nm into the access area that the abstract leaves open in front of the neighbouring pin. The layout itself is
 clean, but a top that routes to the neighbouring pin from inside that area would not see the stub. It is listed in
-``signoff/pending``. Keeping every signal shape in the east and west pin margins to its own pin's track, by routing
-blockages in the margins outside the pin tracks or by placing the node output registers at their pins' rows (plan,
-section Release 2.0 speed grade), is the fix to try.
+``signoff/pending``.
+
+One fix was tried from this run's clock tree database: routing obstructions over the four pin margins on M2 to M7,
+open only on each pin's layer across its access area (364 obstructions), so that no wire could jog in a margin. The
+global route ran its 50 extra iterations without removing the overflow, 26,770 blockages in all, and was stopped.
+The obstructions leave the edge gcells too little capacity. What remains to try is a reroute of only the nets with a
+shape in the margin away from their own pin, with such obstructions held during that reroute alone, or placing the
+node output registers at their pins' rows (plan, section Release 2.0 speed grade).
 
 Figures against release 1.2
 ===========================
