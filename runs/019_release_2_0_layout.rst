@@ -188,7 +188,7 @@ clean, but a top that routes to the neighbouring pin from inside that area would
 
 One fix was tried from this run's clock tree database: routing obstructions over the four pin margins on M2 to M7,
 open only on each pin's layer across its access area (364 obstructions), so that no wire could jog in a margin. The
-global route ran its 50 extra iterations without removing the overflow, 26,770 blockages in all, and was stopped.
+global route ran its 50 extra iterations without removing the overflow and was stopped.
 The obstructions leave the edge gcells too little capacity. What remains to try is a reroute of only the nets with a
 shape in the margin away from their own pin, with such obstructions held during that reroute alone, or placing the
 node output registers at their pins' rows (plan, section Release 2.0 speed grade).
