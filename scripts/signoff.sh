@@ -77,7 +77,11 @@ check timing_faults make --no-print-directory LEVEL="$level" check-timing-faults
 check scan_enable env CHECK_DB=$final/roach_ploc.odb CHECK_SPEF=$build/views/roach_ploc.spef \
   openroad -no_init -exit -threads 4 scripts/check_scan_enable.tcl
 if [ "$level" = roach_ploc_1g25 ]; then
-  check abstract python3 eco/lef_compare.py build/roach_ploc_eco/views/roach_ploc.lef $build/views/roach_ploc.lef
+  # Same pins and outline as release 1.2's abstract; obstructions may only grow, by the views stage's covers
+  check abstract python3 eco/lef_compare.py --pins-and-outline build/roach_ploc_eco/views/roach_ploc.lef \
+    $build/views/roach_ploc.lef
+  check abstract_fault bash scripts/abstract_faults.sh build/roach_ploc_eco/views/roach_ploc.lef \
+    $build/views/roach_ploc.lef $build/faults/abstract
 fi
 check scan_enable_fault make --no-print-directory LEVEL="$level" check-scan-enable-fault THREADS="$threads"
 
