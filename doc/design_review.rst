@@ -8,7 +8,8 @@ faults in the plan that showed while the RTL was written and first synthesized, 
 outline joined the limits. Rows 20 to 26 come from reading release 1.0 as the GPU top's integrator would, rows
 27 to 30 from reading the plan of the release 1.2 ECO against the interface specification and the RTL, and rows 31
 to 33 from reading the plan of the 1.25 GHz grade against the released RTL, testbench, constraints and flow, and row
-34 from reading the plan of release 2.0's RTL against the pass bound and the window. The design
+34 from reading the plan of release 2.0's RTL against the pass bound and the window. Row 35 is a fault in the views
+stage that release 2.0's routed layout showed. The design
 plan and the interface specification carry every fix, and the last two columns name the run or check that covers it
 and what has been run.
 
@@ -386,3 +387,22 @@ and goal rows below.
      - Run 018: all twelve runs pass at both periods; the smallest margin is 2 cycles in every run without stalls (a
        2-leaf build takes 31 of its 33), the workload takes 11,014 cycles with an excess of -24, and
        ``workload_build_ns`` is 8,811 at 800 ps.
+   * - 35
+     - The abstract leaves each pin's access area open, on the plan's assumption that only the pin's own net has metal
+       there. Release 2.0's router ended ``node_tdata[17]``'s M6 wire 21 nm inside ``node_tdata[16]``'s access area
+       (run 019), so a top routing to ``node_tdata[16]`` from inside that area would not see the block's metal.
+     - medium
+     - The views stage decodes every wire and special wire of the final database and covers, on its layer, the part
+       of any shape that lies in another net's pin access area and outside its own net's access areas. The cover
+       keeps at least the layer's minimum spacing from the pin, as the routed layout does (plan, section Release 2.0
+       layout).
+     - Views checks ``lef-cover`` and ``lef-pin-access`` on release 2.0's final database; the abstracts of releases 1.1
+       and 1.2 written again from run 016's final databases
+     - On run 019's final database the views stage covers two shapes, the two M6 pieces of the stub, and all 30 items
+       of the views check pass; before the change ``lef-cover`` failed on them. Run 016's abstracts of releases 1.1
+       and 1.2 come out byte for byte the same (70,429 bytes, 604 covers). In the release run (run
+       020) release 2.0's abstract has the one cover, 21 nm further east on M6 (606 cover rectangles against 604),
+       the views check passes, and the views stage finds no shape to cover on releases 1.1 and 1.2. The abstract
+       comparison with release 1.2's, which then required equal obstructions, failed on the cover; it now holds pins
+       and outline and lets obstructions only grow, passes on run 020's abstracts and fails on three broken copies.
+       A release run with it has not run.

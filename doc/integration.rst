@@ -11,10 +11,11 @@ design in the Roach-PLOC design plan.
 Releases
 ========
 
-Take release 1.2. It is release 1.1's layout with one metal-only change: ``state`` reads drain, not idle, in the
-cycle after a build's last pass ends and in the cycle after its root beat is accepted, so a status word that reads
-idle has every record delivered and every build counted (interface specification, section State rule by release).
-Three spare gates are wired in on M1 to M4, and no cell is added, moved or resized.
+Take release 1.2. Release 2.0, for a part that clocks its ray-tracing clusters at 1.25 GHz, is described below but
+not yet released. Release 1.2 is release 1.1's layout with one metal-only change: ``state`` reads drain, not idle,
+in the cycle after a build's last pass ends and in the cycle after its root beat is accepted, so a status word that
+reads idle has every record delivered and every build counted (interface specification, section State rule by
+release). Three spare gates are wired in on M1 to M4, and no cell is added, moved or resized.
 
 ============================ ======================================================================================
 View                         Release 1.2 against release 1.1
@@ -43,10 +44,11 @@ Release 2.0 (1.25 GHz grade)
 -----------------------------
 
 Release 2.0 is the same block for a part that clocks its ray-tracing clusters at 1.25 GHz. It has release 1.2's
-function, outline, pins, pin order, keep-out, corridor, landing and supply pins, and its abstract LEF equals
-release 1.2's pin by pin with the same obstructions, so you swap the views and move nothing. It is laid out anew
-(cells, wires and clock tree all differ), and it is not yet signed off in a release run, so take release 1.2 until
-the README lists release 2.0 as released. What changes for the top (run 019 against run 016):
+function, outline, pins, pin order, keep-out, corridor, landing and supply pins, and its abstract LEF equals release
+1.2's pin by pin, with one more cover of 21 nm on M6 at the east edge (section Views), so you swap the views and
+move nothing. It is laid out anew (cells, wires and clock tree all differ), and it passed the sign-off command in
+the release run (run 020), which missed one of the project's own checks on it, so take it only once the README lists
+it as released. What changes for the top (run 020 against run 016; run 020 gave run 019's figures):
 
 ======================================= =================================== ===================================
 Item                                    Release 1.2                         Release 2.0
@@ -350,8 +352,12 @@ The GDS holds the kit's cells as instances and the SRAMs as empty cells, because
 
 The abstract LEF gives each layer as a few covers over the die (70,429 bytes in release 1.1). M1 to M5 are
 covered with the keep-out open, M6 with the landing open and M7 with the corridor open. M8 is one cover, and M9 holds
-the supply pins with covers between them. Every signal pin keeps an access area free of cover on its layer. Supply
-straps that cross an opening would stay covered; none does.
+the supply pins with covers between them. Every signal pin keeps an access area on its layer, free of cover unless
+the block's own metal of another net lies there: that piece is covered, at least the layer's minimum spacing from the
+pin. Release 1.1's and 1.2's abstracts have no such cover. Release 2.0's has one, 21 nm of ``node_tdata[17]``'s M6
+wire at x 248.798 to 248.819 um and y 18.176 to 18.208 um, 32 nm from ``node_tdata[16]``'s pin and west of its face,
+so reach ``node_tdata[16]`` on its own track from the east (design review row 35). Supply straps that cross an
+opening would stay covered; none does.
 
 Each Liberty model is written in a session of its own with one corner and one mode loaded, from the mode's
 constraints without their driving cells, so your own drivers set the input slews. The shift models time

@@ -1380,6 +1380,12 @@ registers and inverters were RVT already. With the margin the banks are clocked 
 registers at SS and keep at least 25 ps on placement wires. The layout closes at +5.0 ps of setup after the leakage
 recovery, with 10.7 ps of internal hold at FF (run 019).
 
+The abstract leaves each pin an access area free of cover on its layer. Release 2.0's router ended
+``node_tdata[17]``'s M6 wire 21 nm inside ``node_tdata[16]``'s access area, so the views stage covers, on its layer,
+any part of another net's wire or special wire that lies in a pin's access area and outside its own net's, at least
+the layer's minimum spacing from the pin (design review row 35). Release 2.0's abstract has that one cover more than
+release 1.2's, and the abstracts of releases 1.1 and 1.2 have none.
+
 Throughput
 ==========
 

@@ -191,3 +191,12 @@ SIGNOFF_ARGS=--record``, and the sign-off command's ``record`` check compares la
      - 0
      - 0
      - 7,938
+   * - `020 <020_release_2_0.rst>`_
+     - a9fd8e7
+     - release run: releases 1.1, 1.2 and 2.0 from an empty build folder, ``SIGNOFF PASS`` on all three configurations; own checks 11 of 11, 15 of 15 and 11 of 12, release 2.0's abstract comparison failing on its new cover; release 2.0's figures as in run 019
+     - +5.0 (800 ps, extracted, propagated clocks)
+     - 0
+     - +5.4 (FF, ``scan_in[0]``)
+     - 0
+     - 0
+     - 7,938

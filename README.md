@@ -7,6 +7,11 @@ pass by pass until one cluster remains, and streams the internal node records to
 The block is one flat hard macro on ASAP7 with six `fakeram_256x128` SRAMs, aimed at 889 ps (1.125 GHz) at SS with
 5% OCV.
 
+Release 1.2 is the release to take for a GPU that clocks its ray-tracing clusters at 1.125 GHz. Release 2.0, the
+same block closed at 800 ps for one at 1.25 GHz, passed the sign-off command in the release run from commit a9fd8e7
+(run 020), but that run failed one of the project's own checks on it, so release 2.0 is not yet released. The
+figures below come from run 020 and the runs it names.
+
 ![Routed layout, run 013 (release 1.1)](runs/images/013_route.png)
 
 Release 1.2 is release 1.1's layout with one functional change made as a metal-only ECO: `state` reads drain, not
@@ -21,8 +26,8 @@ other net, and every layer from V4 up. `make signoff` ran from an empty build fo
 project check passed on both layouts. That is 11 of 11 checks of the sign-off script on release 1.1 and 15 of
 15 on release 1.2, the status checks of the patched testbench included. Nothing of `roach_ploc` or `roach_ploc_eco`
 stands in `signoff/pending`. Run 015, from commit 5070acf, passed as well, but it read the ECO database back from DEF, which left
-the shapes alone but moved the flow's extraction and the views (record `runs/015_eco_from_def.rst`). The GPU top
-should take release 1.2. How it connects the block, and what changed in the views, is in `doc/integration.rst`.
+the shapes alone but moved the flow's extraction and the views (record `runs/015_eco_from_def.rst`). At 1.125 GHz
+the GPU top should take release 1.2. How it connects the block, and what changed in the views, is in `doc/integration.rst`.
 
 ![Release 1.2 ECO wiring, run 016: the nine rerouted nets (M1 light blue, M2 blue, M3 green, M4 red) over the cells around the status word, the three spares outlined in yellow and the two state bits in cyan](runs/images/016_eco_wires.png)
 
@@ -36,26 +41,35 @@ timed scan enable tree (run 013, commit ee7ba1f).
 | 1.0 | ecf5117 | 011 | SIGNOFF PASS, 7 of 7 checks of the sign-off script | Frozen RTL on the 2:1 outline, leakage recovery, hand-off views |
 | 1.1 | ee7ba1f | 013 | SIGNOFF PASS, 11 of 11 checks of the sign-off script | Monitor corridor and landing, 6 ps internal hold, spare cells, shift-mode timing and models, compact abstract, scan enable timing |
 | 1.2 | 40bfec7 | 016 | SIGNOFF PASS on release 1.1 and on the ECO, 11 of 11 and 15 of 15 checks of the sign-off scripts | Metal-only ECO: `state` reads drain until a build is delivered and counted |
+| 2.0 | a9fd8e7 | 020 | Not released: SIGNOFF PASS on releases 1.1, 1.2 and 2.0 in one release run, but 11 of 11, 15 of 15 and 11 of 12 checks of the sign-off scripts (release 2.0's abstract comparison, changed since in bf50e49) | The 1.25 GHz grade: release 1.2's function and pins at 800 ps, RTL frozen at f31fe81 |
 
 Each release builds from its own commit with `make signoff`. From the commits after 40bfec7, `make signoff` builds
-and signs off releases 1.1, 1.2 and 2.0 in one release run (`scripts/release.sh`). Release 1.1 synthesizes and places
-byte for byte as from 40bfec7 at commit b52b85c (runs 017 and 018), but its later stages and the full release run
-have not been rerun from these commits.
+and signs off releases 1.1, 1.2 and 2.0 in one release run (`scripts/release.sh`). Run 020 did so from an empty build
+folder on a clean clone of commit a9fd8e7, in one go at 8 threads in 16,664 s (4 h 38 min on this machine, with CI
+beside it for 41 minutes), and gave `SIGNOFF PASS` on all three configurations: 28 passed for `roach_ploc`, 29 for
+`roach_ploc_eco` and 29 for `roach_ploc_1g25`. The checks of the sign-off scripts passed 11 of 11 on release 1.1 and
+15 of 15 on release 1.2, and 11 of 12 on release 2.0: the abstract comparison with release 1.2's failed, because it
+required the same obstructions and release 2.0's abstract has the views stage's new 21 nm M6 cover. Commit bf50e49
+compares release 2.0's abstract by pins and outline, as the release asks, with obstructions that may only grow, and
+shows that comparison failing on three broken copies; a release run from it has not run. Releases 1.1 and 1.2 gave run
+016's figures (`runs/signoff.csv` unchanged by `--record`), and release 1.1's synthesized netlist and placed database
+have run 017's checksums.
 
-Release 2.0, the 1.25 GHz speed grade, is laid out but not signed off in a release run, so the GPU top should still
-take release 1.2. It has release 1.2's function with the same outline and pins, closed at 800 ps at SS (level
-`roach_ploc_1g25`, plan sections Release 2.0 speed grade and Release 2.0 RTL). Its RTL is frozen at commit f31fe81:
-the changed modules are in `rtl_1g25/`, the rest come from `rtl/`, and release 1.1's `rtl/` is unchanged. It holds
-off 54 cycles after a core reset, folds in release 1.2's state rule, takes `leaf_tvalid` and `node_tready` only as
-last selects, and spends the one cycle of latency that the specification allows on a fifth distance stage (L = 23).
-The locked testbench passes all twelve runs at 800 ps and 889 ps, with every build at least 2 cycles inside its bound
-where no stream stalls (run 018). Laid out on release 1.1's floorplan from commit 7d1c205 (run 019), it meets setup
-at +5.0 ps and hold at +5.4 ps at SS and FF in both modes, 10.7 ps of internal hold, SLVT 4.3% and RVT 84.3%, and its
-abstract equals release 1.2's pin by pin. The sign-off command passed every check on it but `record`, and a
-second run with `--record` wrote the level's row in `runs/signoff.csv` and gave `SIGNOFF PASS`. The project's views check misses in one item (`lef-cover`, a 21 nm wire stub of
-`node_tdata[17]` in a neighbouring pin's access area, listed in `signoff/pending`).
+Release 2.0, the 1.25 GHz speed grade, passed the sign-off command in run 020 (commit a9fd8e7) and is not yet
+released, since that run missed the abstract comparison above. It has release 1.2's function
+with the same outline and pins, closed at 800 ps at SS (level `roach_ploc_1g25`, plan sections Release 2.0 speed
+grade, Release 2.0 RTL and Release 2.0 layout). Its RTL is frozen at commit f31fe81: the changed modules are in
+`rtl_1g25/`, the rest come from `rtl/`, and release 1.1's `rtl/` is unchanged. It holds off 54 cycles after a core
+reset, folds in release 1.2's state rule, takes `leaf_tvalid` and `node_tready` only as last selects, and spends the
+one cycle of latency that the specification allows on a fifth distance stage (L = 23). The locked testbench passes
+all twelve runs at 800 ps and 889 ps, with every build at least 2 cycles inside its bound where no stream stalls (run
+018). Laid out on release 1.1's floorplan (run 019, rebuilt in run 020 with the same figures), it meets setup at
++5.0 ps and hold at +5.4 ps at SS and FF in both modes, 10.7 ps of internal hold, SLVT 4.3% and RVT 84.3%. Its
+abstract has release 1.2's pins and outline, with one more cover: 21 nm of `node_tdata[17]`'s M6 wire that the router
+ended inside `node_tdata[16]`'s access area, which the views stage now covers (design review row 35,
+`doc/integration.rst`, section Views).
 
-### Release 2.0 against release 1.2 (run 019 against run 016)
+### Release 2.0 against release 1.2 (run 020 against run 016)
 
 | Figure | Release 1.2 | Release 2.0 |
 |---|---|---|
@@ -78,8 +92,8 @@ leakage (60 mW and 0.21 mW over twelve blocks), and builds the workload 9.1% fas
 ## Targets and results
 
 Figures in the first table come from run 013 (release 1.1) on commit ee7ba1f, with the RTL frozen at commit
-6f2c093, unless the row names another run. Run 016 rebuilt release 1.1 from commit 40bfec7 and gave the same
-figures. The release 1.2 table below gives what the ECO changes, from run 016. The block is flat, so the sign-off command's timing is
+6f2c093, unless the row names another run. Runs 016 and 020 rebuilt release 1.1 from commits 40bfec7 and a9fd8e7 and gave
+the same figures. The release 1.2 table below gives what the ECO changes, from run 016. The block is flat, so the sign-off command's timing is
 already the whole block's. Paths that touch the SRAMs rest on their typical-only view and are estimates.
 
 | Target | Specification | Measured | Where | Status |
@@ -162,15 +176,23 @@ For release 2.0: the limits of `roach_ploc_1g25`, its configuration and design d
 from each level's description, the testbench at any period with its hold-off trials, the 800 ps trial (run 017),
 design review rows 31 to 34, release 2.0's RTL (frozen at f31fe81) with its function checks: the locked bench at
 both periods, the per-cycle status word check, the status field check that kills the one non-equivalent surviving
-mutant, coverage and mutants of the level in CI, and the four-state reset simulation at 800 ps (run 018), and its
-layout at 800 ps through the views with the sign-off command's checks passing (run 019).
+mutant, coverage and mutants of the level in CI, and the four-state reset simulation at 800 ps (run 018), its
+layout at 800 ps through the views with the sign-off command's checks passing (run 019), the views stage's cover of
+other nets' metal in a pin's access area (design review row 35), and the release run's sign-off command on all three
+configurations (run 020).
 
 Open:
 
-- Release 2.0: the release run of all three releases (`make signoff` from an empty build folder), which has not
-  run; release 1.1 was rebuilt from these commits only through placement. The views check's `lef-cover` item fails
-  on the `node_tdata[17]` stub in the east pin margin (run 019). Run 019's `frozen` check and abstract comparison
-  read release 1.1's final database and release 1.2's abstract from run 016, copied into the build folder.
+- Release 2.0's release run (`signoff/pending`, `roach_ploc_1g25-release-run`): run 020 failed the abstract
+  comparison alone, on the new cover; the comparison of commit bf50e49 passes on run 020's abstracts and fails on its
+  three broken copies, and one `make signoff` from bf50e49 or later, with every check passing, has not
+  run.
+- The release run holds releases 1.1 and 1.2 to run 016 by their sign-off figures (`runs/signoff.csv`, which its
+  `--record` left unchanged) and release 1.1's synthesis and placement to run 017's checksums; run 016's later
+  databases have no committed checksum, so run 020 records its own for later runs to compare.
+- Release 2.0's abstract covers a 21 nm stub of `node_tdata[17]` in `node_tdata[16]`'s access area, so a top reaches
+  `node_tdata[16]` from the east on its own track. Moving the stub out needs a reroute of that net with the pin
+  margins held (run 019); the cover only shows it.
 - Release 2.0's leakage recovery gave back every round from the 35 ps threshold on, because three distance-array
   registers had drifted to 4.4 ps through swaps off their worst paths, and only the one-cell-at-a-time pass moved
   cells after that (run 019).
@@ -183,7 +205,8 @@ Open:
   in place of SLVT ones, which changes footprints and routing, or a synthesis that maps the critical cones for RVT.
 - The SRAMs' 774 uW of leakage, 98% of the block's, is the abstract model's figure.
 - Weaknesses the runs show: paths through the SRAMs rest on their typical-only view; the sign-off DRC sampled part of
-  the die; the `equiv` and `rtl` checks compare with `scan_enable` at 0. The mutant survivor (the compactor's
+  the die; the `equiv` and `rtl` checks compare with `scan_enable` at 0; on release 2.0, `rtl` rests one of its
+  20,771 compare points (`u_running_minimum.arrival_nearest`) on 20,000 random cycles rather than a proof (run 020). The mutant survivor (the compactor's
   clock-gate enable stuck on) only costs power and cannot be seen at any port; the testbench section of the plan gives
   the argument.
 - The hold repair at the global route reaches 18 ps on its own estimate, but the routed estimate reads about 4 ps less
@@ -236,7 +259,7 @@ from `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`) and never copied.
 | `make eco-views`, `make eco-paths` | The ECO layout's hand-off views, with its abstract compared to release 1.1's; the slack through every rerouted net on both layouts |
 | `bash scripts/eco_bench.sh` | The patched bench and the per-cycle status word check on the patched RTL and on release 2.0's RTL at both periods, on release 1.1's RTL and on the two one-term mutants |
 | `bash scripts/status_fields_check.sh DIR` | The status field check beside the locked bench on release 2.0's RTL, and on the mutant that loads `passes` during a build, which must fail |
-| `make signoff` | The release run (`scripts/release.sh`): rebuilds release 1.1 and release 2.0 side by side to GDS and the views, then the release 1.2 ECO and its views, and runs the sign-off command on all three configurations and the project's own checks on each layout: floorplan, Vt mix, scan shift and reset simulation, views, timing and scan enable, each fault set included, on release 1.2 also the abstract comparison with release 1.1's, the status checks and the changed paths, and on release 2.0 the abstract comparison with release 1.2's (`scripts/signoff.sh` with `LEVEL=`, `scripts/signoff_eco.sh`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); run it from an empty build folder for a release |
+| `make signoff` | The release run (`scripts/release.sh`): rebuilds release 1.1 and release 2.0 side by side to GDS and the views, then the release 1.2 ECO and its views, and runs the sign-off command on all three configurations and the project's own checks on each layout: floorplan, Vt mix, scan shift and reset simulation, views, timing and scan enable, each fault set included, on release 1.2 also the abstract comparison with release 1.1's, the status checks and the changed paths, and on release 2.0 the abstract comparison with release 1.2's by pins and outline, with obstructions that may only grow, and its three broken copies (`scripts/abstract_faults.sh`) (`scripts/signoff.sh` with `LEVEL=`, `scripts/signoff_eco.sh`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); run it from an empty build folder for a release |
 | `signoff run signoff/roach_ploc.toml --only bench` | The testbench's eleven runs on the RTL; `signoff/roach_ploc_eco.toml` runs the twelve of the patched bench after `make eco-sources` |
 
 | Folder | Contents |
