@@ -42,6 +42,12 @@ abstracts it passes, and each broken copy fails::
   PASS cover_removed: FAIL lef-compare: M1 covered in .../roach_ploc_eco/views/roach_ploc.lef and open in
     .../abstract/cover_removed.lef at 0.000 0.000 248.940 50.235 um
 
+After the run, ``LEVEL=roach_ploc_1g25 bash scripts/signoff.sh`` ran again at commit bf50e49 on this run's build
+folder, without ``--record``, in 3,109 s. The sign-off command gave ``SIGNOFF PASS roach_ploc_1g25: 30 passed; not
+applicable: antenna, rebuilt, levels, faults``, with ``record`` comparing the figures that this run wrote, and the
+project's checks passed 13 of 13, the abstract comparison and its three broken copies included. That is the sign-off
+script on this run's layout, not a release run.
+
 This run therefore is not the release run that release 2.0 needs: that is one ``make signoff`` from commit bf50e49
 or later with every check passing.
 

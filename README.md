@@ -185,8 +185,9 @@ Open:
 
 - Release 2.0's release run (`signoff/pending`, `roach_ploc_1g25-release-run`): run 020 failed the abstract
   comparison alone, on the new cover; the comparison of commit bf50e49 passes on run 020's abstracts and fails on its
-  three broken copies, and one `make signoff` from bf50e49 or later, with every check passing, has not
-  run.
+  three broken copies, and release 2.0's sign-off script, run again at bf50e49 on run 020's build folder, gave
+  `SIGNOFF PASS` and 13 of 13 of the project's checks. One `make signoff` from bf50e49 or later, with every check
+  passing, has not run.
 - The release run holds releases 1.1 and 1.2 to run 016 by their sign-off figures (`runs/signoff.csv`, which its
   `--record` left unchanged) and release 1.1's synthesis and placement to run 017's checksums; run 016's later
   databases have no committed checksum, so run 020 records its own for later runs to compare.
