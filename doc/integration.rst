@@ -53,7 +53,7 @@ it as released. What changes for the top (run 020 against run 016; run 020 gave 
 ======================================= =================================== ===================================
 Item                                    Release 1.2                         Release 2.0
 ======================================= =================================== ===================================
-``core_clk`` in func at SS              889 ps                              800 ps
+``core_clk`` in func at SS              889 ps, or slower                   800 ps, or slower
 Port budgets                            leaf 355 ps, node 445 ps,           the same, counted from the mean
                                         ring 4.5 ns                         register clock arrival
 Mean ``core_clk`` latency, SS / TT / FF 291.2 / 215.4 / 173.7 ps            297.1 / 219.7 / 177.0 ps
@@ -176,6 +176,8 @@ ring_clk   north, M5  10 ns               10 ns    The ring register and the rin
 ========== ========== =================== ======== ======================================================
 
 The two clocks are asynchronous. The block's constraints take 27 ps of setup and 8 ps of hold uncertainty on both.
+``core_clk`` may run slower than its period above. ``ring_clk`` may stop between ring accesses: the core runs on,
+and the status copy resumes when the clock returns.
 The latencies below run from the clock pin to the registers' clock pins, with the SRAMs left out. The SRAM clock
 pins are placed about 30 ps ahead of their bank registers.
 
@@ -223,7 +225,8 @@ Port                             Core reset   After it
 ``leaf_tready``                  0            Rises when ``start`` is set. The next accepted beat starts a build
 ``node_tvalid``                  0            Rises with record 0 of the next build
 ``node_tdata``, ``node_tlast``   0            Hold 0 until the first beat
-``ring_out_*``                   unaffected   ``core_reset`` reads 1 within about 163 ns of the release
+``ring_out_*``                   unaffected   ``core_reset`` reads 1 within about 163 ns of the release, at
+                                              889 or 800 ps
 ================================ ============ ====================================================================
 
 A beat accepted on or before the edge at which the block enters reset belongs to the abandoned build, and none of
@@ -233,9 +236,9 @@ the build in progress completes and drains. No new build starts until ``start`` 
 At power-on, follow this order:
 
 1. Start both clocks and hold ``core_rst_n`` (with the sort unit and the BVH writer) and ``ring_rst_n`` low together.
-2. Release ``ring_rst_n`` after at least 4 ``ring_clk`` cycles, and ``core_rst_n`` no earlier than 4 ``ring_clk``
-   cycles after ``ring_rst_n`` fell. ``start`` reaches the core through a synchronizer without reset, and must be
-   cleared before the core runs.
+2. Release ``ring_rst_n`` after at least 4 ``ring_clk`` cycles and no earlier than 4 ``core_clk`` cycles after
+   ``core_rst_n`` fell, and ``core_rst_n`` no earlier than 4 ``ring_clk`` cycles after ``ring_rst_n`` fell.
+   ``start`` reaches the core through a synchronizer without reset, and must be cleared before the core runs.
 3. Set ``start`` over the ring (capture, shift, update). ``leaf_tready`` follows within 4 ``core_clk`` cycles of the
    update edge, and the sort unit may send from then on.
 4. Read the ``core_reset`` bit, which is set by the power-on reset, and clear it with ``clear_errors``.

@@ -25,7 +25,7 @@ Ports
      - 1
      - south
      -
-     - 889 ps in func (1.125 GHz grade) or 800 ps (1.25 GHz grade), 10 ns in shift
+     - 889 ps or slower in func (1.125 GHz grade), 800 ps or slower (1.25 GHz grade), 10 ns in shift
    * - ``core_rst_n``
      - in
      - 1
@@ -61,7 +61,7 @@ Ports
      - 1
      - north
      -
-     - 10 ns, asynchronous to ``core_clk``
+     - 10 ns, asynchronous to ``core_clk``. It may stop between ring accesses, and the core runs on
    * - ``ring_rst_n``
      - in
      - 1
@@ -153,7 +153,9 @@ beat accepted on that edge, and clears it otherwise:
 - The core is out of reset.
 - ``start``, as seen through its synchronizer before the edge, is set, or a build is in progress and its TLAST beat
   has not been accepted.
-- No build of 2 to 512 leaves lies between its accepted TLAST beat and the end of its last pass.
+- No build of 2 to 512 leaves lies between its accepted TLAST beat and the end of its last pass. At the ports that
+  end is the edge that can raise ``leaf_tready`` 3 cycles before the build's record 0 is first offered, when the
+  node stream is free.
 
 Once a build's first beat has been accepted, ``leaf_tready`` stays high until its TLAST beat has been accepted,
 unless the core is reset. After a TLAST beat of a good build it is low in the next cycle. Gaps in ``leaf_tvalid`` are
@@ -201,8 +203,10 @@ carries one record per cycle, from the first record of a build to its root. ``no
 number of cycles. The drain then holds its records, and no record is lost, repeated or reordered.
 
 The next build may load while the previous build drains. Its passes start only after the drain has issued the read of
-the previous build's last record from the node banks. A long stall on ``node_tready`` therefore also holds the next
-build's passes, and ``leaf_tready`` stays low after that build's TLAST beat until its passes have run.
+the previous build's last record from the node banks. The drain reads up to four records ahead of the node stream,
+the one offered included. A stall on ``node_tready`` therefore holds the next build's passes while more than four
+records of earlier builds wait to be delivered, and ``leaf_tready`` stays low after that build's TLAST beat until its
+passes have run.
 
 Register ring
 =============
@@ -233,7 +237,8 @@ The block acts on the edge after its ring stage has taken a command:
        next capture. An update with bit 1 at 0 keeps the mask.
 
 Raise at most one of shift, capture and update in a cycle. If more are raised, capture takes precedence over shift
-in the ring register, and update acts on the contents held before that edge.
+in the ring register, update acts on the contents held before that edge, and the capture's clear mask replaces the
+one that the update empties.
 
 To read the twelve blocks of the GPU, the controller raises capture for one cycle and then shift for 12 x 42 = 504
 cycles, which may follow at once because the commands travel through the chain together. The returned bits are valid
@@ -344,12 +349,12 @@ build then read idle although the build is not finished:
      - Idle, with ``builds`` one lower than the root beats accepted
      - Drain
 
-The status crossing copies a word on every sixth ``ring_clk`` edge, so a poll meets either cycle at random. Software
-that must work with every release takes a build as finished only when ``state`` reads idle and ``builds`` equals the
-number of root beats that it expects since the last core reset (modulo 2^16), one for each build of 2 to 512 leaves.
-On releases 1.0 and 1.1 neither cycle can show that count, since ``builds`` counts the build only on the edge after
-its root beat; on release 1.2, idle alone is enough. Only the state code of those two cycles differs, from 0 to 3;
-every other field and cycle reads the same in all three releases.
+The status crossing copies a word every few ``ring_clk`` edges (section Crossing latency), so a poll meets either
+cycle at random. Software that must work with every release takes a build as finished only when ``state`` reads idle
+and ``builds`` equals the number of root beats that it expects since the last core reset (modulo 2^16), one for each
+build of 2 to 512 leaves. On releases 1.0 and 1.1 neither cycle can show that count, since ``builds`` counts the build
+only on the edge after its root beat; on release 1.2, idle alone is enough. Only the state code of those two cycles
+differs, from 0 to 3; every other field and cycle reads the same in all three releases.
 
 The sticky bits are set when a status word that carries their event is copied. An event that arrives in the same
 cycle as an update that would clear its bit leaves the bit set.
@@ -360,16 +365,19 @@ Crossing latency
 The ring side copies a status word from the core by a four-phase request and acknowledge, which it starts again
 whenever it is idle. One handshake takes 6 ``ring_clk`` cycles (60 ns) in func mode, and the next one starts as it
 ends, so while neither side is reset the ring side copies a word on every sixth ``ring_clk`` edge. A change in the
-core appears in the ring-side copy within 12 ``ring_clk`` cycles, and a capture taken after that reads it. After a
-core reset ends, the core answers no request for a hold-off of the fewest whole ``core_clk`` cycles that last at
-least 42.6 ns: 48 cycles at 889 ps and 54 cycles at 800 ps. Its reset event therefore appears within the hold-off
-plus 12 ``ring_clk`` cycles (about 163 ns) at either period. Releases 1.0 to 1.2 hold off 48 cycles at any clock, which
-meets the rule only at 889 ps. Release 2.0 holds off 54 cycles, which meets it at 800 ps and at any slower clock.
+core appears in the ring-side copy within 12 ``ring_clk`` cycles, and a capture taken after that reads it. These
+figures hold for a ``core_clk`` period up to 2 ns. At a slower core clock a change appears in the copy within 12
+``ring_clk`` cycles plus 12 ``core_clk`` cycles.
 
-Each event (short build, long build, core reset) waits in the core until a status word takes it. An event raised in
-the cycle in which a word is loaded goes into that word. The core-reset event is raised throughout a core reset,
-power-on included, and the first word loaded after the hold-off takes it. A capture that meets a new copy on the same
-edge reads the copy held before that edge.
+After a core reset ends, the core answers no request for a hold-off of at least 42.6 ns. Releases 1.0 to 1.2 hold off
+48 cycles, which meets it at 889 ps and any slower clock, and release 2.0 holds off 54 cycles, which meets it at
+800 ps and any slower clock. The reset event therefore appears within the hold-off plus 12 ``ring_clk`` cycles
+(about 163 ns) at either grade's period.
+
+Each event (short build, long build, core reset) waits in the core until a status word takes it, unless a ring reset
+meets it (section Ring reset alone). An event raised in the cycle in which a word is loaded goes into that word. The
+core-reset event is raised throughout a core reset, power-on included, and the first word loaded after the hold-off
+takes it. A capture that meets a new copy on the same edge reads the copy held before that edge.
 
 ``leaf_tready`` follows a change of ``start`` within 4 ``core_clk`` cycles of the update edge.
 
@@ -380,11 +388,11 @@ Each reset input is synchronized inside its domain by two flops on both edges. T
 reset values by the fourth edge of its clock after the input falls, and run from the fourth edge after it rises at
 the latest. No port accepts a transfer while the logic behind it is in reset.
 
-At power-on, hold both resets low together with both clocks running, and release ``core_rst_n`` no earlier than 4
-``ring_clk`` cycles after ``ring_rst_n`` fell. ``start`` reaches the core through a synchronizer without reset, so it
-must have been cleared on the ring side before the core leaves reset, or ``leaf_tready`` may rise from a power-up
-value. After power-on the ``core_reset`` bit reads 1 once the first status word has crossed, and you clear it with
-``clear_errors``.
+At power-on, hold both resets low together with both clocks running. Release ``core_rst_n`` no earlier than 4
+``ring_clk`` cycles after ``ring_rst_n`` fell, and ``ring_rst_n`` no earlier than 4 ``core_clk`` cycles after
+``core_rst_n`` fell. ``start`` reaches the core through a synchronizer without reset, so it must have been cleared on
+the ring side before the core leaves reset, or ``leaf_tready`` may rise from a power-up value. After power-on the
+``core_reset`` bit reads 1 once the first status word has crossed, and you clear it with ``clear_errors``.
 
 Core reset alone
 ----------------
@@ -422,15 +430,19 @@ Ring reset alone
 A ring reset clears ``start``, the clear mask, the sticky errors, the status copy and every ring register, and holds
 ``ring_out_*`` low. The core goes on as if ``start`` had been cleared, so the build in progress completes and drains.
 A status handshake cut by the reset starts again after it, and the status copy is refreshed within 12 ``ring_clk``
-cycles of the reset's end. A command that the ring stage takes on the first edge at which the ring side runs again is
-carried out, and a capture reads the reset values until the copy has been refreshed. Only a handshake refreshes the
-copy, and the first one copies no earlier than the third edge after that first edge, so a capture that the ring
-stage takes on the first edge reads 0 in every status field.
+cycles of the reset's end at a ``core_clk`` period up to 2 ns (section Crossing latency). A command that the ring
+stage takes on the first edge at which the ring side runs again is carried out, and a capture reads the reset values
+until the copy has been refreshed. Only a handshake refreshes the copy, and the first one copies no earlier than the
+third edge after that first edge, so a capture that the ring stage takes on the first edge reads 0 in every status
+field.
 
 A capture taken within 12 ``ring_clk`` cycles after a ring reset ends may therefore read idle with ``builds`` 0 while
 builds have been delivered, or a build is running, in the core. The idle rule of the Register map holds for captures
 taken after that; software that polls after a ring reset discards the status fields of the captures in those 12
 cycles.
+
+An error event that no copied word has carried when the ring side's registers take their reset, or that the core
+raises within 3 ``core_clk`` cycles after that, may be lost, like the sticky bits that the reset clears.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +458,9 @@ cycles.
    * - Capture
      - The reset wins, and the register clears. Start again with a capture.
    * - Update
-     - The reset wins. ``start`` is 0 and no error bit is cleared by the update.
+     - An update that the block acts on before the reset takes effect is carried out. ``start`` can be 1 until then,
+       and a build offered meanwhile may be accepted and completes. ``start`` is 0 and every error bit clear once the
+       reset has taken effect.
    * - Mid-build
      - The build completes and drains. No new build is accepted until ``start`` is set again.
 
@@ -475,7 +489,8 @@ Requests that meet
    * - Gaps in ``leaf_tvalid``
      - Allowed anywhere, with no effect on the result.
    * - Long ``node_tready`` stalls
-     - Records wait in the drain, and the next build's passes wait for the drain.
+     - Records wait in the drain, and the next build's passes wait while more than four records of earlier builds
+       wait to be delivered.
    * - A build offered while the previous one drains
      - It loads at once. Its passes start after the drain has issued the read of the previous build's last record,
        and ``state`` reads load until they start.
@@ -505,7 +520,7 @@ A user sees these differences:
      - Releases 1.0 to 1.2
      - Release 2.0
    * - Core clock in func
-     - 889 ps
+     - 889 ps, and any slower clock
      - 800 ps, and any slower clock
    * - List-to-list latency L at R = 5
      - 22 cycles
@@ -513,7 +528,7 @@ A user sees these differences:
    * - A pass over n clusters
      - n + 22 cycles
      - n + 23 cycles
-   * - A 2-leaf build, from its TLAST beat to its first node beat, with no stall
+   * - A 2-leaf build, from its TLAST beat to its first node beat, with no stall (L + 8)
      - 30 cycles
      - 31 cycles
    * - Hold-off after a core reset

@@ -328,9 +328,11 @@ Each reset input enters its domain through ``reset_synchronizer``, two plain flo
 active-low input on its data pin. Assertion and release are therefore both synchronized, the output is an active-high
 synchronous reset, and every flop of the domain enters and leaves reset on the same timed edge. Functional flops use
 synchronous reset, because ASAP7's scan flops have no asynchronous reset. Valid, state, counter, handshake and port
-flops have a reset. Pipeline data and word registers have none, and neither have the synchronizers and the held
-status word. Because the ``start`` synchronizer has no reset, the ring reset must clear ``start`` before the core
-leaves reset at power-on. The interface specification, section Resets, gives the order.
+flops have a reset. Pipeline data and word registers have none, and neither have the synchronizers and the held status
+word. Because the ``start`` synchronizer has no reset, the ring reset must clear ``start`` before the core leaves
+reset at power-on. The ring reset must also last until the core has taken its reset, on the third ``core_clk`` edge
+after ``core_rst_n`` falls, since until then the handshake's core side answers the ring side from its power-up state.
+The interface specification, section Resets, gives the order.
 
 Crossings
 ---------
@@ -407,8 +409,9 @@ The held word is left out of the core reset, and after a core reset ends the cor
 nothing for 48 core cycles. An acknowledge cut short by the reset may have reached the ring side's synchronizer, and
 the ring side can take up to three ring cycles, plus one of phase, to copy on it (40 ns). The hold-off of 48 x 889 ps
 = 42.7 ns covers that, so a new word is never loaded while an old acknowledge is still being used. The interface
-specification keeps that cover at every core period, as the fewest cycles that last 42.6 ns, so the 1.25 GHz grade
-needs 54 cycles (43.2 ns) in the same 6-bit counter. Release 1.2's RTL holds off 48 cycles, which is 38.4 ns at 800 ps.
+specification states that cover as a hold-off of at least 42.6 ns, which 48 cycles meet at 889 ps and any slower
+clock. The 1.25 GHz grade therefore needs 54 cycles (43.2 ns at 800 ps) in the same 6-bit counter; release 1.2's 48
+cycles last 38.4 ns at 800 ps.
 
 Clock gates
 -----------

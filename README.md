@@ -73,7 +73,7 @@ ended inside `node_tdata[16]`'s access area, which the views stage now covers (d
 
 | Figure | Release 1.2 | Release 2.0 |
 |---|---|---|
-| Core clock in func | 889 ps | 800 ps |
+| Core clock in func | 889 ps or slower | 800 ps or slower |
 | Setup at SS, func and shift | +5.0 and +648.8 ps | +5.0 and +569.3 ps |
 | Setup at FF, func and shift | +164.1 and +776.4 ps | +137.3 and +690.6 ps |
 | Hold at SS and FF, ports included | +8.7 and +6.4 ps | +25.2 and +5.4 ps |
