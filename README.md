@@ -202,6 +202,11 @@ Open:
 - Release 2.0's mutant survivor in the control draw, `status_passes` loaded on every cycle but the final pass, is
   caught only by the status field check beside the locked bench, not by the bench's own runs.
 - The clock tree stays on LVT. Only the whole tree was tried on RVT, and moving part of it was not tried.
+- The status handshake's core side has no reset before the core's third edge after `core_rst_n` falls, so the
+  power-on order holds `ring_rst_n` until 4 `core_clk` cycles after that fall (`doc/interface.rst`, section Resets);
+  without it a slow core clock lets the ring side copy a power-up word. That rule and the crossing figures above a
+  2 ns core period (section Crossing latency) are stated limits: no run of the locked testbench or of the project's
+  functional simulations clocks the core at other periods than 889 ps and 800 ps.
 - The leakage floor is set by the critical paths. Moving it needs more slack on them, for example upsizing RVT gates
   in place of SLVT ones, which changes footprints and routing, or a synthesis that maps the critical cones for RVT.
 - The SRAMs' 774 uW of leakage, 98% of the block's, is the abstract model's figure.
