@@ -352,9 +352,10 @@ and goal rows below.
        reset sweep covers 68 cycles of the 75-cycle handshake. No run reached the hold-off either: in a simulation
        without delays a word loaded early is only a newer word, so a 48-cycle core passed every run at 800 ps.
      - medium
-     - The interface specification gives the hold-off as the fewest cycles that last 42.6 ns (48 at 889 ps, 54 at
-       800 ps). The bench takes it and the reset trial count from the period, and the ``core_reset`` run ends with
-       hold-off trials that raise an event as the hold-off ends and capture the first word loaded after it.
+     - The interface specification gives the hold-off as at least 42.6 ns (48 cycles at 889 ps, 54 at 800 ps, each
+       at any slower clock). The bench takes it as the fewest cycles that last 42.6 ns and the reset trial count
+       from the period, and the ``core_reset`` run ends with hold-off trials that raise an event as the hold-off
+       ends and capture the first word loaded after it.
      - The ``core_reset`` run at both periods in ``scripts/bench_periods.sh``, on the RTL holding off 48 cycles and on
        a copy holding off 54, and copies of the bench with a fixed hold-off and fixed trials
      - Run 017: 34 trials at 889 ps and 38 at 800 ps; at 800 ps release 1.2's RTL fails all 13 hold-off trials and
