@@ -229,9 +229,11 @@ Port                             Core reset   After it
                                               889 or 800 ps
 ================================ ============ ====================================================================
 
-A beat accepted on or before the edge at which the block enters reset belongs to the abandoned build, and none of
-that build's node records is sent afterwards. A ring reset alone clears ``start`` and holds ``ring_out_*`` low, while
-the build in progress completes and drains. No new build starts until ``start`` is set again.
+A beat accepted on or before the edge at which the block enters reset belongs to the abandoned build, and none of that
+build's node records is sent afterwards. A ring reset alone clears ``start`` and holds ``ring_out_*`` low, while the
+build in progress completes and drains. No new build starts until ``start`` is set again, apart from one accepted
+while an update that the block acted on before the ring reset took effect held ``start`` at 1 (interface
+specification, section Ring reset alone).
 
 At power-on, follow this order:
 
