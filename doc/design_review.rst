@@ -406,4 +406,4 @@ and goal rows below.
        the views check passes, and the views stage finds no shape to cover on releases 1.1 and 1.2. The abstract
        comparison with release 1.2's, which then required equal obstructions, failed on the cover; it now holds pins
        and outline and lets obstructions only grow, passes on run 020's abstracts and fails on three broken copies.
-       A release run with it has not run.
+       In release run 021 it passed, with its three broken copies failing.

@@ -11,11 +11,11 @@ design in the Roach-PLOC design plan.
 Releases
 ========
 
-Take release 1.2. Release 2.0, for a part that clocks its ray-tracing clusters at 1.25 GHz, is described below but
-not yet released. Release 1.2 is release 1.1's layout with one metal-only change: ``state`` reads drain, not idle,
-in the cycle after a build's last pass ends and in the cycle after its root beat is accepted, so a status word that
-reads idle has every record delivered and every build counted (interface specification, section State rule by
-release). Three spare gates are wired in on M1 to M4, and no cell is added, moved or resized.
+Take release 1.2 for a part that clocks its ray-tracing clusters at 1.125 GHz, and release 2.0, described below, for
+one at 1.25 GHz. Release 1.2 is release 1.1's layout with one metal-only change: ``state`` reads drain, not idle, in
+the cycle after a build's last pass ends and in the cycle after its root beat is accepted, so a status word that reads
+idle has every record delivered and every build counted (interface specification, section State rule by release).
+Three spare gates are wired in on M1 to M4, and no cell is added, moved or resized.
 
 ============================ ======================================================================================
 View                         Release 1.2 against release 1.1
@@ -45,10 +45,10 @@ Release 2.0 (1.25 GHz grade)
 
 Release 2.0 is the same block for a part that clocks its ray-tracing clusters at 1.25 GHz. It has release 1.2's
 function, outline, pins, pin order, keep-out, corridor, landing and supply pins, and its abstract LEF equals release
-1.2's pin by pin, with one more cover of 21 nm on M6 at the east edge (section Views), so you swap the views and
-move nothing. It is laid out anew (cells, wires and clock tree all differ), and it passed the sign-off command in
-the release run (run 020), which missed one of the project's own checks on it, so take it only once the README lists
-it as released. What changes for the top (run 020 against run 016; run 020 gave run 019's figures):
+1.2's pin by pin, with one more cover of 21 nm on M6 at the east edge (section Views), so you swap the views and move
+nothing. It is laid out anew (cells, wires and clock tree all differ), and it passed the sign-off command and every
+check of the project's own in the release run (run 021). What changes for the top (run 021 against run 016; runs 020
+and 021 gave run 019's figures):
 
 ======================================= =================================== ===================================
 Item                                    Release 1.2                         Release 2.0

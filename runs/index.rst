@@ -200,3 +200,12 @@ SIGNOFF_ARGS=--record``, and the sign-off command's ``record`` check compares la
      - 0
      - 0
      - 7,938
+   * - `021 <021_release_2_0.rst>`_
+     - 59470d7
+     - release run: releases 1.1, 1.2 and 2.0 from an empty build folder, ``SIGNOFF PASS`` on all three configurations and every check of the sign-off scripts (11 of 11, 15 of 15, 13 of 13); every database of run 020 with the same checksum
+     - +5.0 (800 ps, extracted, propagated clocks)
+     - 0
+     - +5.4 (FF, ``scan_in[0]``)
+     - 0
+     - 0
+     - 7,938

@@ -7,10 +7,11 @@ pass by pass until one cluster remains, and streams the internal node records to
 The block is one flat hard macro on ASAP7 with six `fakeram_256x128` SRAMs, aimed at 889 ps (1.125 GHz) at SS with
 5% OCV.
 
-Release 1.2 is the release to take for a GPU that clocks its ray-tracing clusters at 1.125 GHz. Release 2.0, the
-same block closed at 800 ps for one at 1.25 GHz, passed the sign-off command in the release run from commit a9fd8e7
-(run 020), but that run failed one of the project's own checks on it, so release 2.0 is not yet released. The
-figures below come from run 020 and the runs it names.
+Release 1.2 is the release to take for a GPU that clocks its ray-tracing clusters at 1.125 GHz, and release 2.0, the
+same block closed at 800 ps, for one at 1.25 GHz. The release run from commit 59470d7 (run 021) built and signed off
+releases 1.1, 1.2 and 2.0 from an empty build folder: `SIGNOFF PASS` on all three configurations, and every check of
+the sign-off scripts passed. Nothing stands in `signoff/pending`. The figures below come from run 021 and the runs it
+names.
 
 ![Routed layout, run 013 (release 1.1)](runs/images/013_route.png)
 
@@ -41,35 +42,34 @@ timed scan enable tree (run 013, commit ee7ba1f).
 | 1.0 | ecf5117 | 011 | SIGNOFF PASS, 7 of 7 checks of the sign-off script | Frozen RTL on the 2:1 outline, leakage recovery, hand-off views |
 | 1.1 | ee7ba1f | 013 | SIGNOFF PASS, 11 of 11 checks of the sign-off script | Monitor corridor and landing, 6 ps internal hold, spare cells, shift-mode timing and models, compact abstract, scan enable timing |
 | 1.2 | 40bfec7 | 016 | SIGNOFF PASS on release 1.1 and on the ECO, 11 of 11 and 15 of 15 checks of the sign-off scripts | Metal-only ECO: `state` reads drain until a build is delivered and counted |
-| 2.0 | a9fd8e7 | 020 | Not released: SIGNOFF PASS on releases 1.1, 1.2 and 2.0 in one release run, but 11 of 11, 15 of 15 and 11 of 12 checks of the sign-off scripts (release 2.0's abstract comparison, changed since in bf50e49) | The 1.25 GHz grade: release 1.2's function and pins at 800 ps, RTL frozen at f31fe81 |
+| 2.0 | 59470d7 | 021 | SIGNOFF PASS on releases 1.1, 1.2 and 2.0 in one release run, 11 of 11, 15 of 15 and 13 of 13 checks of the sign-off scripts | The 1.25 GHz grade: release 1.2's function and pins at 800 ps, RTL frozen at f31fe81 |
 
-Each release builds from its own commit with `make signoff`. From the commits after 40bfec7, `make signoff` builds
-and signs off releases 1.1, 1.2 and 2.0 in one release run (`scripts/release.sh`). Run 020 did so from an empty build
-folder on a clean clone of commit a9fd8e7, in one go at 8 threads in 16,664 s (4 h 38 min on this machine, with CI
-beside it for 41 minutes), and gave `SIGNOFF PASS` on all three configurations: 28 passed for `roach_ploc`, 29 for
-`roach_ploc_eco` and 29 for `roach_ploc_1g25`. The checks of the sign-off scripts passed 11 of 11 on release 1.1 and
-15 of 15 on release 1.2, and 11 of 12 on release 2.0: the abstract comparison with release 1.2's failed, because it
-required the same obstructions and release 2.0's abstract has the views stage's new 21 nm M6 cover. Commit bf50e49
-compares release 2.0's abstract by pins and outline, as the release asks, with obstructions that may only grow, and
-shows that comparison failing on three broken copies; a release run from it has not run. Releases 1.1 and 1.2 gave run
-016's figures (`runs/signoff.csv` unchanged by `--record`), and release 1.1's synthesized netlist and placed database
-have run 017's checksums.
+Each release builds from its own commit with `make signoff`. From the commits after 40bfec7, `make signoff` builds and
+signs off releases 1.1, 1.2 and 2.0 in one release run (`scripts/release.sh`). Run 021 did so from an empty build
+folder on a clean clone of commit 59470d7, in one go at 8 threads in 13,977 s (3 h 53 min on this machine, with CI
+beside it for the first hour), and gave `SIGNOFF PASS` on all three configurations: 28 passed for `roach_ploc`, 29 for
+`roach_ploc_eco` and 29 for `roach_ploc_1g25`. The checks of the sign-off scripts passed 11 of 11 on release 1.1, 15
+of 15 on release 1.2 and 13 of 13 on release 2.0, where the abstract comparison holds release 1.2's pins and outline,
+lets obstructions only grow, and fails on three broken copies. Releases 1.1 and 1.2 gave run 016's figures and release
+2.0 run 019's (`runs/signoff.csv` unchanged by `--record`), release 1.1's synthesized netlist and placed database have
+run 017's checksums, and every later database has run 020's. Run 020, from commit a9fd8e7, passed the sign-off command
+on all three but failed release 2.0's abstract comparison, which then required equal obstructions, on the views
+stage's new cover (record `runs/020_release_2_0.rst`).
 
-Release 2.0, the 1.25 GHz speed grade, passed the sign-off command in run 020 (commit a9fd8e7) and is not yet
-released, since that run missed the abstract comparison above. It has release 1.2's function
-with the same outline and pins, closed at 800 ps at SS (level `roach_ploc_1g25`, plan sections Release 2.0 speed
-grade, Release 2.0 RTL and Release 2.0 layout). Its RTL is frozen at commit f31fe81: the changed modules are in
-`rtl_1g25/`, the rest come from `rtl/`, and release 1.1's `rtl/` is unchanged. It holds off 54 cycles after a core
-reset, folds in release 1.2's state rule, takes `leaf_tvalid` and `node_tready` only as last selects, and spends the
-one cycle of latency that the specification allows on a fifth distance stage (L = 23). The locked testbench passes
-all twelve runs at 800 ps and 889 ps, with every build at least 2 cycles inside its bound where no stream stalls (run
-018). Laid out on release 1.1's floorplan (run 019, rebuilt in run 020 with the same figures), it meets setup at
-+5.0 ps and hold at +5.4 ps at SS and FF in both modes, 10.7 ps of internal hold, SLVT 4.3% and RVT 84.3%. Its
-abstract has release 1.2's pins and outline, with one more cover: 21 nm of `node_tdata[17]`'s M6 wire that the router
-ended inside `node_tdata[16]`'s access area, which the views stage now covers (design review row 35,
-`doc/integration.rst`, section Views).
+Release 2.0, the 1.25 GHz speed grade, was released by run 021 (commit 59470d7). It has release 1.2's function with
+the same outline and pins, closed at 800 ps at SS (level `roach_ploc_1g25`, plan sections Release 2.0 speed grade,
+Release 2.0 RTL and Release 2.0 layout). Its RTL is frozen at commit f31fe81: the changed modules are in `rtl_1g25/`,
+the rest come from `rtl/`, and release 1.1's `rtl/` is unchanged. It holds off 54 cycles after a core reset, folds in
+release 1.2's state rule, takes `leaf_tvalid` and `node_tready` only as last selects, and spends the one cycle of
+latency that the specification allows on a fifth distance stage (L = 23). The locked testbench passes all twelve runs
+at 800 ps and 889 ps, with every build at least 2 cycles inside its bound where no stream stalls (run 018). Laid out
+on release 1.1's floorplan (run 019, rebuilt in runs 020 and 021 with the same figures), it meets setup at +5.0 ps and
+hold at +5.4 ps at SS and FF in both modes, 10.7 ps of internal hold, SLVT 4.3% and RVT 84.3%. Its abstract has
+release 1.2's pins and outline, with one more cover: 21 nm of `node_tdata[17]`'s M6 wire that the router ended inside
+`node_tdata[16]`'s access area, which the views stage now covers (design review row 35, `doc/integration.rst`, section
+Views).
 
-### Release 2.0 against release 1.2 (run 020 against run 016)
+### Release 2.0 against release 1.2 (run 021 against run 016)
 
 | Figure | Release 1.2 | Release 2.0 |
 |---|---|---|
@@ -91,10 +91,11 @@ leakage (60 mW and 0.21 mW over twelve blocks), and builds the workload 9.1% fas
 
 ## Targets and results
 
-Figures in the first table come from run 013 (release 1.1) on commit ee7ba1f, with the RTL frozen at commit
-6f2c093, unless the row names another run. Runs 016 and 020 rebuilt release 1.1 from commits 40bfec7 and a9fd8e7 and gave
-the same figures. The release 1.2 table below gives what the ECO changes, from run 016. The block is flat, so the sign-off command's timing is
-already the whole block's. Paths that touch the SRAMs rest on their typical-only view and are estimates.
+Figures in the first table come from run 013 (release 1.1) on commit ee7ba1f, with the RTL frozen at commit 6f2c093,
+unless the row names another run. Runs 016, 020 and 021 rebuilt release 1.1 from commits 40bfec7, a9fd8e7 and 59470d7
+and gave the same figures. The release 1.2 table below gives what the ECO changes, from run 016. The block is flat, so
+the sign-off command's timing is already the whole block's. Paths that touch the SRAMs rest on their typical-only view
+and are estimates.
 
 | Target | Specification | Measured | Where | Status |
 |---|---|---|---|---|
@@ -178,19 +179,14 @@ design review rows 31 to 34, release 2.0's RTL (frozen at f31fe81) with its func
 both periods, the per-cycle status word check, the status field check that kills the one non-equivalent surviving
 mutant, coverage and mutants of the level in CI, and the four-state reset simulation at 800 ps (run 018), its
 layout at 800 ps through the views with the sign-off command's checks passing (run 019), the views stage's cover of
-other nets' metal in a pin's access area (design review row 35), and the release run's sign-off command on all three
-configurations (run 020).
+other nets' metal in a pin's access area (design review row 35), and the release run with the sign-off command and
+every check of the sign-off scripts passing on all three configurations (run 021).
 
 Open:
 
-- Release 2.0's release run (`signoff/pending`, `roach_ploc_1g25-release-run`): run 020 failed the abstract
-  comparison alone, on the new cover; the comparison of commit bf50e49 passes on run 020's abstracts and fails on its
-  three broken copies, and release 2.0's sign-off script, run again at bf50e49 on run 020's build folder, gave
-  `SIGNOFF PASS` and 13 of 13 of the project's checks. One `make signoff` from bf50e49 or later, with every check
-  passing, has not run.
 - The release run holds releases 1.1 and 1.2 to run 016 by their sign-off figures (`runs/signoff.csv`, which its
   `--record` left unchanged) and release 1.1's synthesis and placement to run 017's checksums; run 016's later
-  databases have no committed checksum, so run 020 records its own for later runs to compare.
+  databases have no committed checksum. Run 020 recorded its own, and run 021 gave the same for every one.
 - Release 2.0's abstract covers a 21 nm stub of `node_tdata[17]` in `node_tdata[16]`'s access area, so a top reaches
   `node_tdata[16]` from the east on its own track. Moving the stub out needs a reroute of that net with the pin
   margins held (run 019); the cover only shows it.
